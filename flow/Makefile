@@ -6,8 +6,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
 CPUS ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
 
-# outline side in um, derived from the synthesized area when empty
-OUTLINE_WIDTH ?=
+# outline side in um, fixed at RTL freeze
+OUTLINE_WIDTH ?= 248.40
 UTILIZATION ?= 0.46
 
 CLOCK_PERIOD := 943
@@ -36,7 +36,7 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 OPENROAD ?= taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-STAGES := synth scan floorplan pdn global_place place cts global_route detailed_route finish
+STAGES := synth scan floorplan pdn global_place place cts global_route detailed_route eco finish
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
@@ -50,11 +50,13 @@ place_inputs := flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BU
 cts_inputs := flow/cts.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/place.odb
 global_route_inputs := flow/global_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/cts.odb
 detailed_route_inputs := flow/detailed_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/global_route.odb
-final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb
+eco_inputs := flow/eco.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb
+final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/eco.odb
 
 synth_settings := $(ARRAY_COLS) $(CLOCK_PERIOD) $(SYNTH_LIBS) $(DONT_USE)
 floorplan_settings := $(OUTLINE_WIDTH) $(UTILIZATION)
 detailed_route_settings := $(ROUTE_ITERATIONS)
+eco_settings := $(ROUTE_ITERATIONS)
 
 $(STAMP_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -74,6 +76,7 @@ place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detailed_route: $(BUILD_DIR)/detailed_route.odb
+eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -90,7 +93,8 @@ $(STAMP_DIR)/place.hash: $(BUILD_DIR)/global_place.odb
 $(STAMP_DIR)/cts.hash: $(BUILD_DIR)/place.odb
 $(STAMP_DIR)/global_route.hash: $(BUILD_DIR)/cts.odb
 $(STAMP_DIR)/detailed_route.hash: $(BUILD_DIR)/global_route.odb
-$(STAMP_DIR)/final.hash: $(BUILD_DIR)/detailed_route.odb
+$(STAMP_DIR)/eco.hash: $(BUILD_DIR)/detailed_route.odb
+$(STAMP_DIR)/final.hash: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/%.odb: $(STAMP_DIR)/%.hash
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
@@ -135,8 +139,8 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUIL
 	signoff run signoff/semeru_ssm.toml || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD_DIR)/final.v || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus-reset || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/detailed_route.odb CHECK_STAGE=placed || failed=1; \
-	SPEF_SS=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/detailed_route.odb || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/eco.odb CHECK_STAGE=placed || failed=1; \
+	SPEF_SS=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/eco.odb || failed=1; \
 	exit $$failed
 
 clean-flow:

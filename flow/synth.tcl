@@ -26,11 +26,16 @@ delete {t:$print}
 setattr -set keep 1 t:ICGx*
 
 # coarse synthesis with booth multipliers and a parallel-prefix carry network
-synth -top $::env(DESIGN) -flatten -booth -noabc -run :fine \
+# Read flops stay out of the memories, state machines keep their code and undefined bits stay,
+# so that every register keeps a partner of its own name in the RTL.
+synth -top $::env(DESIGN) -flatten -booth -noabc -nordff -nofsm -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -top $::env(DESIGN) -flatten -booth -noabc -run fine: \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt -purge
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+opt -purge -keepdc
 
 # registers keep their RTL names through mapping
 yosys rename -wire -suffix _reg {t:$_*DFF*}
