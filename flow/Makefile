@@ -157,3 +157,4 @@ check-clocks-bad: $(BUILD_DIR)/place.odb
 	@if ODB=$< $(OPENROAD) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks_bad.log 2>&1; then \
 	  echo "check_clocks passed a database without a clock tree"; exit 1; \
 	else grep FAIL $(LOG_DIR)/check_clocks_bad.log; echo "database without a clock tree rejected"; fi
+include flow/views.mk

@@ -13,10 +13,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
-write_stage final
-write_def $build/final.def
-
-# timing from extracted parasitics, after the database is written
+# timing from extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
@@ -25,3 +22,7 @@ foreach corner {ss ff} {
 }
 check_constrained final
 report_stage final
+
+# the database goes last, so that a failed extraction leaves the stage to run again
+write_def $build/final.def
+write_stage final
