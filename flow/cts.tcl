@@ -43,13 +43,88 @@ proc report_clock_tree {name} {
 }
 
 # one tree for gates, flops and SRAMs
-# The builder puts the clock gates and the SRAMs on its macro tree and the ungated flops on a tree of
-# their own. Level balancing and its delay buffers bring both to the same insertion delay, so the SRAMs
-# stay on the clock tree instead of a flop's leaf net.
+# The builder puts the clock gates and the SRAMs on its macro tree and hangs the ungated flops' tree
+# behind a chain of delay buffers that matches the macro tree's insertion delay. The SRAMs stay there,
+# because on the nearest flop leaf the north row's clock pins get about 100 um of leaf wire.
 clock_tree_synthesis -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -balance_levels -repair_clock_nets
+  -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# registers behind each clock gate, through the tree's buffers
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : 0.0}]
+}
+
+# early gated branches delayed to the mean insertion delay
+# Level balancing leaves some branches behind clock gates up to 50 ps ahead of the core clock's mean,
+# which costs the paths from free flops into the PE rows most. Buffers go in ahead of each early gate.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst [clock_sinks [[$inst findITerm GCLK] getNet]]
+  }
+}
+set flops {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x128"} {
+    lappend flops $pin
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set inserted 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  report_wns > /dev/null
+  set target [mean_arrival $flops]
+  set early 0
+  foreach {gate sinks} $gates {
+    if {[mean_arrival $sinks] > $target - 10} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    insert_buffer -load_pins [sta::find_pin [$gate getName]/CLK] -buffer_cell BUFx4f_ASAP7_75t_L \
+      -buffer_name clock_gate_delay_$inserted -net_name clock_gate_delay_net_$inserted \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    incr inserted
+    incr early
+  }
+  puts [format "gate balance round %d  flops %.1f ps  early gates %d" $round $target $early]
+  if {!$early} {
+    break
+  }
+}
+puts "clock gates delayed by $inserted buffers"
 
 # reg_clk delayed to the core clock's insertion delay
 # The register clock reaches its 75 flops after about 90 ps and the core clock its flops after about
