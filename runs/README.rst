@@ -147,6 +147,34 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 21,934
 
+   * - `clock_gate_balance`_
+     - 2
+     - placement
+     - -1.4
+     - -7.5
+     - 
+     - 
+     - 
+     - 23,633
+   * - `clock_gate_balance`_
+     - 2
+     - clock tree with gate balancing and repair
+     - -20.5
+     - -320
+     - +1.9
+     - 
+     - 
+     - 25,073
+   * - `clock_gate_balance`_
+     - 2
+     - global route with repair
+     - -22.5
+     - -100
+     - +4.4
+     - 0
+     - 
+     - 25,168
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
@@ -157,3 +185,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _rtl_freeze: rtl_freeze.rst
 .. _signoff_trial_placed: signoff_trial_placed.rst
 .. _rtl_match: rtl_match.rst
+.. _clock_gate_balance: clock_gate_balance.rst

@@ -41,9 +41,8 @@ against 66,871 (+0.2%). The change to ``flow/synth.tcl``::
     +opt -fast -keepdc
     +opt -purge -keepdc
 
-It is not yet in the flow, because the routed run in progress was placed from
-the present synthesis and every later stage would have to run again. Not run on
-the trial netlist: scan insertion, placement, gate-level simulation and timing.
-With ideal clocks its 2^-x step ROM endpoint keeps +61 ps of slack, against
-+152 ps before, since the ROM read and the small multiply are back in one
-cycle as the RTL has them.
+The script is in the flow from the run *Clock gate balancing and repair at
+global route* on, and the rtl check proved every register point on that run's
+placed database. With ideal clocks the 2^-x step ROM endpoint keeps +61 ps of
+slack, against +152 ps before, since the ROM read and the small multiply are
+back in one cycle as the RTL has them.

@@ -1,6 +1,9 @@
 include = "signoff/semeru_ssm.limits.toml"
 design = "design.json"
 
+# a flat block of 83,000 cells after the tree and repair
+patience = 2
+
 # reg_clk is divided from clk's source outside the block and keeps its phase
 related_clocks = [["clk", "reg_clk"]]
 
