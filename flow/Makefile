@@ -36,7 +36,7 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 OPENROAD ?= taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-STAGES := synth scan floorplan pdn global_place place cts global_route detailed_route eco finish
+STAGES := synth scan floorplan pdn global_place place cts global_route detailed_route finish
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
@@ -50,13 +50,11 @@ place_inputs := flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BU
 cts_inputs := flow/cts.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/place.odb
 global_route_inputs := flow/global_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/cts.odb
 detailed_route_inputs := flow/detailed_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/global_route.odb
-eco_inputs := flow/eco.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb
-final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/eco.odb
+final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb
 
 synth_settings := $(ARRAY_COLS) $(CLOCK_PERIOD) $(SYNTH_LIBS) $(DONT_USE)
 floorplan_settings := $(OUTLINE_WIDTH) $(UTILIZATION)
 detailed_route_settings := $(ROUTE_ITERATIONS)
-eco_settings := $(ROUTE_ITERATIONS)
 
 $(STAMP_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -65,7 +63,7 @@ $(STAMP_DIR)/%.hash: FORCE
 
 FORCE:
 
-.PHONY: FORCE $(STAGES) gds signoff flow-ci check-floorplan check-floorplan-bad clean-flow
+.PHONY: FORCE $(STAGES) gds picture signoff flow-ci check-floorplan check-floorplan-bad clean-flow
 
 synth: $(BUILD_DIR)/synth.v
 scan: $(BUILD_DIR)/scan.odb
@@ -76,7 +74,6 @@ place: $(BUILD_DIR)/place.odb
 cts: $(BUILD_DIR)/cts.odb
 global_route: $(BUILD_DIR)/global_route.odb
 detailed_route: $(BUILD_DIR)/detailed_route.odb
-eco: $(BUILD_DIR)/eco.odb
 finish: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 
@@ -93,8 +90,7 @@ $(STAMP_DIR)/place.hash: $(BUILD_DIR)/global_place.odb
 $(STAMP_DIR)/cts.hash: $(BUILD_DIR)/place.odb
 $(STAMP_DIR)/global_route.hash: $(BUILD_DIR)/cts.odb
 $(STAMP_DIR)/detailed_route.hash: $(BUILD_DIR)/global_route.odb
-$(STAMP_DIR)/eco.hash: $(BUILD_DIR)/detailed_route.odb
-$(STAMP_DIR)/final.hash: $(BUILD_DIR)/eco.odb
+$(STAMP_DIR)/final.hash: $(BUILD_DIR)/detailed_route.odb
 
 $(BUILD_DIR)/%.odb: $(STAMP_DIR)/%.hash
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
@@ -115,6 +111,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/stream_gds.py
 		|| { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	mv $@.tmp $@
 
+# layout picture of the README, committed under runs/
+PYTHON_EXE ?= python3
+
+picture: $(BUILD_DIR)/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $(PLATFORM_DIR)/KLayout/asap7.lyp $(MACRO_LEF) runs/routed.png 800
+
 CHECK_STAGE ?= global
 CHECK_ODB ?= $(BUILD_DIR)/global_place.odb
 
@@ -132,15 +134,18 @@ check-floorplan-bad: $(BUILD_DIR)/floorplan.odb
 
 flow-ci: $(BUILD_DIR)/global_place.odb check-floorplan check-floorplan-bad
 
+# options of the sign-off command, such as --record or -j
+SIGNOFF_ARGS ?=
+
 # every step runs, and any failure fails the target at the end
 # The floorplan and clock checks read the routed database before fill, whose cells would count as logic.
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds
 	@failed=0; \
-	signoff run signoff/semeru_ssm.toml || failed=1; \
+	signoff run signoff/semeru_ssm.toml $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD_DIR)/final.v || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus-reset || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/eco.odb CHECK_STAGE=placed || failed=1; \
-	SPEF_SS=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/eco.odb || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/detailed_route.odb CHECK_STAGE=placed || failed=1; \
+	SPEF_SS=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/detailed_route.odb || failed=1; \
 	exit $$failed
 
 clean-flow:

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set_layers_and_cells
 set_propagated_clock [all_clocks]
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas

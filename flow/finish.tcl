@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $build/eco.odb
+load_stage $build/detailed_route.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
