@@ -23,6 +23,7 @@ view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("cell-box-visible", "false")
 index = view.load_layout(gds, True)
 layout = view.cellview(index).layout()
 top = view.cellview(index).cell
@@ -40,7 +41,17 @@ for instance in top.each_inst():
 if not found:
     sys.exit("no SRAM instance found in " + gds)
 
+# routing and power metals only, since the cell layers hide everything at this scale
 view.load_layer_props(layer_properties)
+colors = {20: 0x3060ff, 30: 0x20c040, 40: 0xe0a000, 50: 0xe04040, 60: 0xa040e0, 70: 0x00c0c0, 80: 0x808080, 90: 0xc0c0c0}
+for layer in view.each_layer():
+    if not layer.has_children():
+        metal = layer.source_layer if layer.source_datatype == 0 else None
+        layer.visible = metal in colors
+        if metal in colors:
+            layer.fill_color = colors[metal]
+            layer.frame_color = colors[metal]
+            layer.dither_pattern = 1
 properties = lay.LayerPropertiesNode()
 properties.source = "10000/0@1"
 properties.name = "sram outline"

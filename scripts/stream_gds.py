@@ -37,6 +37,9 @@ for cell in result.each_cell():
         print(f"ERROR: orphan cell {cell.name}")
         errors += 1
 
-result.write(out)
+# the output goes to a temporary name first, so the format is given
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+result.write(out, save_options)
 print(f"wrote {out}, {errors} errors")
 sys.exit(1 if errors else 0)
