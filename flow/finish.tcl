@@ -13,6 +13,11 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 
+# Extraction drops the router's patches, so the DEF and the database are written ahead of it. The
+# database keeps a temporary name until extraction has passed, so that a failure runs the stage again.
+write_def $build/final.def
+write_db $build/final.odb.tmp
+
 # timing from extracted parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -22,7 +27,4 @@ foreach corner {ss ff} {
 }
 check_constrained final
 report_stage final
-
-# the database goes last, so that a failed extraction leaves the stage to run again
-write_def $build/final.def
-write_stage final
+file rename -force $build/final.odb.tmp $build/final.odb

@@ -44,11 +44,6 @@ names = ["scan_lockup_*"]
 reason = "lockup latch where a scan chain passes from reg_clk to clk"
 
 [[allow]]
-what = "constant_output"
-names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
-reason = "the register block answers OKAY or SLVERR only, and both have bit 0 low"
-
-[[allow]]
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "registers are word aligned and at most 16 bits wide, so the byte offset and the upper data bytes are not read"
