@@ -93,7 +93,8 @@ the RTL was written. Bench runs are named by their ``+test`` argument.
      - minor
      - The buffers are allowed for in the cell count that sets
        ``ARRAY_COLS``.
-     - cell count of the first routed run
+     - cell count of the first routed run (*Whole sign-off on the routed
+       block*), 84,137 cells with 11,134 hold buffers
    * - R10
      - The state words travel about 225 um from the far state macro to the row
        edge, not 150 um as planned.

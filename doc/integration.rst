@@ -12,8 +12,8 @@ top level must provide and how a head is run.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the block's repository
-and the installed tools.
+``make views`` builds every view under ``build/flow/views`` from the finished
+block of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -21,23 +21,39 @@ and the installed tools.
 
    * - View
      - Content
-   * - GDS
-     - the routed block with its nine macros
-   * - LEF
-     - the L outline, pins, obstructions on the signal layers and the M9 supply
-       pins
-   * - Liberty, SS and FF
-     - timing models of the block at the slow and fast corners
-   * - netlist
-     - the scan-inserted Verilog netlist
-   * - SPEF
+   * - GDS (``semeru_ssm.gds``)
+     - the routed block; the SRAM cells are empty, since the kit has no SRAM
+       layout
+   * - LEF (``semeru_ssm.lef``)
+     - the bounding box, pins, obstructions on every layer over the L, and the
+       M9 supply pins; the notch is free on every layer
+   * - Liberty (``semeru_ssm_ss.lib``, ``semeru_ssm_ff.lib``)
+     - timing models of the ``func`` mode at SS and FF, each written with its
+       corner alone loaded and with the routed parasitics
+   * - netlist (``semeru_ssm.v``)
+     - the scan-inserted, routed Verilog netlist without fill
+   * - SPEF (``semeru_ssm.spef``)
      - parasitics extracted from the routed block
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - SDC (``semeru_ssm_func.sdc``, ``semeru_ssm_shift.sdc``)
+     - the block's constraints for each mode, written out with the reference
+       registers of the port budgets named
+
+The LEF cannot describe an L outline, because the kit's technology LEF has no
+overlap layer, so the top level must accept the vector unit inside the
+block's bounding box. The pins lie under the obstructions of their own layers
+(M4 on the west edge, M5 beneath the notch). The Liberty models are written
+without the input driving cells of the block's constraints, since the top level
+adds its own drivers. They carry no on-chip variation and no clock uncertainty,
+and their clock-to-output arcs include the block's clock insertion delay
+(``m_axis_tdata[0]`` from ``clk`` takes 449.5 ps at SS and 270.3 ps at FF in the
+views of *Whole sign-off on the routed block*), which the top-level tree must
+allow for. The SDC files lose the comments that give the reasons for the
+timing exceptions.
 
 Timing through the macros rests on the kit's typical-only SRAM views, derated
 by 10% at the slow corner, so the Liberty models' arcs that involve a macro are
-estimates.
+estimates. The block is not signed off (README, Targets and results), so the
+views describe a block with open timing and layout items.
 
 
 Clocks and resets

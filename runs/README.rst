@@ -4,7 +4,8 @@ Flow runs
 Each row is one run of the flow in this repository, or of the sign-off command
 on its output, at the stage it reached. Timing is at SS for setup, with 5% OCV,
 the 10% derate on the SRAMs and ideal clocks before the clock tree, and at FF
-for hold. WNS and TNS are for ``clk``, whose paths were the only failing ones.
+for hold. WNS and TNS are setup figures of ``clk``, the only clock with failing
+setup paths. Hold is the worst slack over both clocks.
 The area is the design area with the nine SRAMs (12,640 um^2). Figures through
 an SRAM rest on its typical-only view and are estimates.
 
@@ -175,6 +176,35 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 25,168
 
+   * - `routing_detailed`_
+     - 2
+     - detailed route and finishing
+     - -4.5
+     - -4.5
+     - -21.9
+     - 
+     - 0 (router)
+     - 25,168
+   * - `signoff_routed`_, first run
+     - 2
+     - whole sign-off on the routed block
+     - -4.5
+     - -4.5
+     - -34.3 (SS), -25.6 (FF)
+     - 
+     - 30,404 (routing check), 39,586 (deck)
+     - 24,988
+
+   * - `signoff_routed`_, second run
+     - 2
+     - whole sign-off on the routed block
+     - -4.5
+     - -4.5
+     - -34.3 (SS), -25.6 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,988
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
@@ -186,3 +216,5 @@ an SRAM rest on its typical-only view and are estimates.
 .. _signoff_trial_placed: signoff_trial_placed.rst
 .. _rtl_match: rtl_match.rst
 .. _clock_gate_balance: clock_gate_balance.rst
+.. _routing_detailed: routing_detailed.rst
+.. _signoff_routed: signoff_routed.rst
