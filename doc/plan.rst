@@ -675,7 +675,11 @@ registers*, section Resets.
 
 The clock tree of ``reg_clk`` is balanced to the insertion delay of ``clk`` at
 the registers that exchange data between the domains. The macros' clock pins
-hang on the core clock's flop tree rather than on a separate macro tree.
+are on the core clock's tree, on the branch that also feeds the clock gates,
+and not on a tree of their own. Hung on the nearest leaf of the ungated flops
+instead, the north-row SRAMs would get about 100 um of leaf wire. Delay buffers
+go in ahead of any clock gate whose registers arrive more than 10 ps before the
+mean insertion delay of ``clk``, for at most eight rounds.
 
 
 Timing targets
