@@ -126,7 +126,10 @@ database::
 The verdict is FAIL only because the drc and lvs rows, kept in case the stream
 still lost wires, had nothing left to cover. They were removed, and
 ``signoff run --only drc,lvs`` was run again on the same build to confirm the
-list. Timing, power and the other figures equal the first run's, since only the
+list::
+
+    PASS  lvs          7 of 7 items passed, 261 s
+    PASS  drc          3 of 3 items passed, 761 s Timing, power and the other figures equal the first run's, since only the
 written DEF and database changed. The run wrote ``runs/signoff.csv``.
 
 .. list-table::
