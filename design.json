@@ -63,6 +63,7 @@
       "+test=saturate",
       "+test=starve",
       "+test=regs",
+      "+test=stats",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=tags"

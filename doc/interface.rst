@@ -202,6 +202,8 @@ Input stream
 A sequence (one head) of L tokens is sent as ceil(L / 32) chunks. Every chunk
 but the last holds 32 tokens, and the last holds n = L - 32 x (chunks before
 it). The sequence length L is taken from ``SEQ_LEN`` when the sequence starts.
+The state that a sequence's last chunk writes back is never read, because the
+next sequence starts from a zero state.
 
 Each chunk is sent as 4 decay beats followed by 4n Q beats, 4n K beats and 4n V
 beats, 4 + 12n beats in all. Q, K and V go token by token, with parts 0 to 3 of
@@ -444,7 +446,13 @@ The fields are:
   chunk's first tile entering the array to the chunk's last increment value
   leaving it.
 - ``HANDOFF_CYCLES``: the largest handoff, as defined in *Semeru-SSM
-  specification*, section Handoff. The specification's limit is 11.
+  specification*, section Handoff. The specification's limit is 11. A chunk
+  that is buffered when the previous chunk's last tile is issued follows that
+  tile back to back, so every counted handoff has the same value. A longer
+  handoff, in which the chunk waited for input, is never counted. With the
+  output stream never stalled, the interval between the last output beats of
+  two consecutive 32-token chunks of a sequence is the first chunk's time plus
+  the handoff between them.
 - ``CHUNKS``: incremented when a chunk's last increment value leaves the array.
 
 
@@ -534,7 +542,13 @@ Requests that meet
        a bit set in the first of them is cleared again in the second, and a bit
        set in the second stays set.
    * - ``CLEAR_STATS`` and an update of a statistic or of ``HANDOFF_VALID``
-     - The order is free. The value afterwards is zero or the new value.
+     - The clear wins. It acts in both ``clk`` cycles of the ``reg_clk`` cycle
+       after the write, and an update in either of them is lost. ``CHUNKS``
+       and ``CHUNK_CYCLES`` are updated in the cycle in which the chunk's last
+       increment value leaves the array, ``HANDOFF_CYCLES`` and
+       ``HANDOFF_VALID`` in the cycle after the later of the handoff's two
+       events. A chunk that ends in the second cycle of the clear is therefore
+       not counted, while the handoff that its end completes is.
    * - register write and an accepted sequence-start beat
      - The half copies the value held in the ``clk`` cycle in which the beat is
        accepted. A write accepted at the same edge as the beat acts from the

@@ -3,11 +3,11 @@ BENCH_RTL = $(wildcard rtl/*.v)
 BENCH_TB := tb/semeru_ssm_tb.v tb/sim_cells.v
 BENCH_PERIOD := 0.943
 BENCH_RUNS := test=workload test=stalls,seed=1 test=stalls,seed=2 test=stalls,seed=3 test=heads test=saturate \
-	test=starve test=regs test=core_reset test=reg_reset test=tags
+	test=starve test=regs test=stats test=core_reset test=reg_reset test=tags
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
 	--top-module semeru_ssm_tb -j 4
 
-.PHONY: bench bench-icarus-reset cases
+.PHONY: bench bench-icarus-reset bench-negative cases
 .PRECIOUS: $(BENCH_DIR)/cols%/Vsemeru_ssm_tb
 
 $(BENCH_DIR)/default/Vsemeru_ssm_tb: $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
@@ -62,6 +62,33 @@ bench-icarus-reset: $(BENCH_TB) $(BENCH_RTL)
 		> $(BENCH_DIR)/icarus/xreset.log 2>&1 || true
 	@cat $(BENCH_DIR)/icarus/xreset.log
 	@test "$$(grep -v -e '^\s*$$' -e 'finish called' $(BENCH_DIR)/icarus/xreset.log | tail -1)" = "BENCH PASS"
+
+# Each negative run patches a copy of the RTL so that a read meets a pending write, and passes only
+# if the assertion on that hazard fires. NEGATIVE_BREAK=no leaves the copy unpatched, which must fail.
+NEGATIVE_CASES := score_order:score_hazard state_order:state_hazard
+NEGATIVE_RUN := test=workload
+NEGATIVE_BREAK := yes
+
+bench-negative: $(BENCH_TB) $(BENCH_RTL)
+	@failed=0; \
+	for entry in $(NEGATIVE_CASES); do \
+		name=$${entry%%:*}; hazard=$${entry##*:}; copy=$(BENCH_DIR)/negative/$$name; \
+		rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+		if [ "$(NEGATIVE_BREAK)" = yes ]; then patch -s -p1 -d $$copy < tests/cases/$$name.patch || exit 1; fi; \
+		line=$$(grep -n "assert (!$$hazard);" $$copy/rtl/semeru_ssm.v | cut -d: -f1); \
+		if [ -z "$$line" ]; then echo "no assertion on $$hazard in rtl/semeru_ssm.v"; exit 1; fi; \
+		$(BENCH_VERILATOR) -Mdir $$copy/obj -o Vsemeru_ssm_tb $(BENCH_TB) $$copy/rtl/*.v > $$copy/build.log 2>&1 \
+			|| { tail -40 $$copy/build.log; exit 1; }; \
+		timeout 300 $$copy/obj/Vsemeru_ssm_tb +$$(echo $(NEGATIVE_RUN) | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD) \
+			> $$copy/run.log 2>&1; \
+		if grep -q "semeru_ssm.v:$$line: Assertion failed" $$copy/run.log; then \
+			echo "PASS  $$name: $$(grep -m1 'Assertion failed' $$copy/run.log)"; \
+		else \
+			failed=$$((failed + 1)); \
+			echo "FAIL  $$name: assertion on $$hazard did not fire, run ends with: $$(grep -v '^- ' $$copy/run.log | tail -1)"; \
+		fi; \
+	done; \
+	[ $$failed -eq 0 ]
 
 cases:
 	python3 tests/gen_cases.py

@@ -21,6 +21,7 @@ module semeru_ssm_tb;
     localparam OP_HOLD = 4'd15;
 
     localparam REG_CONFIG = 8'h00;
+    localparam REG_CONTROL = 8'h04;
     localparam REG_STATUS = 8'h08;
     localparam REG_CHUNK_CYCLES = 8'h24;
     localparam REG_HANDOFF_CYCLES = 8'h28;
@@ -154,6 +155,9 @@ module semeru_ssm_tb;
     reg  [139:0] expected_word;
     reg          interval_valid;
     reg  [31:0]  last_chunk_cycle;
+    reg  [31:0]  chunk_outputs;
+    reg  [31:0]  chunk_output_cycle [0:3];
+    reg          chunk_output_full [0:3];
     reg  [31:0]  worst_interval;
     reg          output_held;
     reg  [136:0] output_held_beat;
@@ -182,6 +186,13 @@ module semeru_ssm_tb;
     reg          handoff_seen;
     integer      meetings;
     integer      races;
+    reg          back_to_back_seen;
+    reg  [31:0]  back_to_back;
+
+    // CLEAR_STATS against chunk ends
+    reg          register_phase;
+    reg  [31:0]  meet_chunk_time;
+    reg  [31:0]  meet_handoff;
 
     function [31:0] xorshift(input [31:0] value);
         reg [31:0] mixed;
@@ -279,6 +290,9 @@ module semeru_ssm_tb;
                     end
                     interval_valid <= expected_word[132:128] == 5'd31;
                     last_chunk_cycle <= cycle;
+                    chunk_output_cycle[chunk_outputs[1:0]] <= cycle;
+                    chunk_output_full[chunk_outputs[1:0]] <= expected_word[132:128] == 5'd31;
+                    chunk_outputs <= chunk_outputs + 1;
                 end
                 expect_index <= expect_index + 1;
             end
@@ -906,6 +920,8 @@ module semeru_ssm_tb;
         reg [31:0] handoff;
         reg [31:0] chunk_cycles;
         reg [31:0] status;
+        reg [31:0] derived;
+        reg [1:0] latest;
         reg [1:0] response;
         begin
             axi_read(REG_CHUNKS, chunks, response);
@@ -934,6 +950,28 @@ module semeru_ssm_tb;
                 fail($sformatf("CHUNK_CYCLES %0d with no chunk computed", chunk_cycles));
             if (chunks != 0 && chunk_cycles < chunk_floor)
                 fail($sformatf("CHUNK_CYCLES %0d below the %0d operand cycles of a chunk", chunk_cycles, chunk_floor));
+            // Every whole chunk leaves its last beat at the same point of its own schedule, so the
+            // interval between the last beats of two of them is one chunk time plus the handoff between.
+            if (command[133]) begin
+                latest = chunk_outputs[1:0] - 2'd1;
+                if (chunk_outputs < 2 || !chunk_output_full[latest] || !chunk_output_full[latest - 2'd1])
+                    fail("case file: the handoff at the output needs two whole chunks");
+                derived = chunk_output_cycle[latest] - chunk_output_cycle[latest - 2'd1] - chunk_cycles;
+                $display("handoff from the last two chunk ends at the output %0d, %0s", $signed(derived),
+                    status[3] ? "counted" : "not counted");
+                if (status[3]) begin
+                    if (handoff != derived)
+                        fail($sformatf("HANDOFF_CYCLES %0d, the output gives %0d", $signed(handoff), $signed(derived)));
+                    back_to_back = derived;
+                    back_to_back_seen = 1'b1;
+                end
+                else if (!back_to_back_seen) begin
+                    fail("no counted handoff measured before the late chunk");
+                end
+                else if ($signed(derived) <= $signed(back_to_back)) begin
+                    fail($sformatf("a chunk that started back to back (handoff %0d) was not counted", $signed(derived)));
+                end
+            end
             if (command[130] && chunk_cycles > chunk_bound)
                 fail($sformatf("CHUNK_CYCLES %0d over %0d", chunk_cycles, chunk_bound));
             if (command[130] && worst_interval > chunk_bound)
@@ -945,6 +983,205 @@ module semeru_ssm_tb;
                 $display("FIGURE handoff_cycles %0d", $signed(worst_handoff));
                 $display("FIGURE array_cols %0d", columns);
             end
+        end
+    endtask
+
+    // register accesses at a chosen reg_clk edge: the request rises three clk cycles before it, so the
+    // ready that answers one reg_clk cycle later falls on that edge
+    task automatic wait_cycle(input [31:0] target);
+        begin
+            if (cycle > target)
+                fail($sformatf("cycle %0d passed before its planned access", target));
+            while (cycle < target)
+                @(negedge clk);
+        end
+    endtask
+
+    function [31:0] register_edge(input [31:0] target);
+        register_edge = target + {31'd0, target[0] ^ register_phase};
+    endfunction
+
+    task automatic read_at(input [7:0] address, input [31:0] edge_cycle, output [31:0] data);
+        reg [1:0] response;
+        begin
+            wait_cycle(edge_cycle - 3);
+            axi_read(address, data, response);
+            if (ar_cycle != edge_cycle)
+                fail($sformatf("read planned for cycle %0d taken in cycle %0d", edge_cycle, ar_cycle));
+        end
+    endtask
+
+    task automatic write_at(input [7:0] address, input [31:0] data, input [31:0] edge_cycle);
+        reg [1:0] response;
+        begin
+            wait_cycle(edge_cycle - 3);
+            axi_write(address, data, 4'hF, response);
+            if (aw_cycle != edge_cycle)
+                fail($sformatf("write planned for cycle %0d taken in cycle %0d", edge_cycle, aw_cycle));
+        end
+    endtask
+
+    task automatic wait_chunks(input [31:0] count);
+        reg [31:0] data;
+        reg [1:0] response;
+        reg [31:0] start;
+        begin
+            start = cycle;
+            axi_read(REG_CHUNKS, data, response);
+            while (data != count) begin
+                if (cycle - start > 4 * chunk_bound)
+                    fail($sformatf("CHUNKS still %0d, waiting for %0d", data, count));
+                axi_read(REG_CHUNKS, data, response);
+            end
+        end
+    endtask
+
+    // cycle of the last output beat of a sequence's chunk
+    task automatic chunk_anchor(input [31:0] base, input integer chunk, output [31:0] anchor);
+        reg [31:0] outputs;
+        begin
+            outputs = base + chunk + 1;
+            while (chunk_outputs < outputs)
+                @(negedge clk);
+            if (chunk_outputs != outputs)
+                fail($sformatf("output of chunk %0d passed before its measurement", chunk));
+            anchor = chunk_output_cycle[outputs[1:0] - 2'd1];
+        end
+    endtask
+
+    // CLEAR_STATS against chunk ends. A chunk end is first bracketed by reads of CHUNKS, then one
+    // read a chunk narrows it to the cycle: CHUNKS read at an edge shows an end before that edge, and
+    // HANDOFF_VALID, which lands one cycle after the end, shows an end two cycles before it. Two later
+    // chunk ends then meet a clear each, taken 0 and 2 (or 1 and 3) cycles before the end.
+    task automatic clear_meets_chunk_end(input [159:0] command);
+        integer first;
+        integer count;
+        integer chunks;
+        integer beat;
+        integer chunk;
+        integer low;
+        integer high;
+        integer threshold;
+        integer offset;
+        integer delta;
+        integer trial;
+        reg [31:0] base;
+        reg [31:0] anchor;
+        reg [31:0] previous;
+        reg [31:0] data;
+        reg [31:0] status;
+        reg [31:0] derived;
+        reg [31:0] chunk_time;
+        reg [31:0] handoff;
+        reg use_status;
+        reg seen;
+        reg chunk_kept;
+        reg handoff_kept;
+        reg [1:0] response;
+        begin
+            count = {16'd0, command[15:0]};
+            chunks = {24'd0, command[23:16]};
+            first = pointer;
+            pointer = pointer + count;
+            base = chunk_outputs;
+            if (chunks < 7)
+                fail("case file: the clears need seven chunks");
+            fork
+                begin
+                    for (beat = first; beat < first + count; beat = beat + 1)
+                        present_beat(commands[beat]);
+                end
+                begin
+                    // bracket the first chunk end
+                    chunk_anchor(base, 0, anchor);
+                    low = -1;
+                    axi_read(REG_CHUNKS, data, response);
+                    while (data == 0) begin
+                        low = ar_cycle - anchor;
+                        if (low > 2 * chunk_bound)
+                            fail("CHUNKS did not count the chunk");
+                        axi_read(REG_CHUNKS, data, response);
+                    end
+                    if (low < 0)
+                        fail("chunk end passed before CHUNKS was first read");
+                    high = ar_cycle - anchor - 1;
+                    axi_read(REG_CHUNK_CYCLES, meet_chunk_time, response);
+                    axi_read(REG_HANDOFF_CYCLES, meet_handoff, response);
+                    axi_read(REG_STATUS, status, response);
+                    if (!status[3])
+                        fail("handoff between buffered chunks not counted");
+
+                    // the counted handoff against the output
+                    previous = anchor;
+                    chunk_anchor(base, 1, anchor);
+                    derived = anchor - previous - meet_chunk_time;
+                    $display("chunk time %0d, handoff %0d, from the output %0d", meet_chunk_time,
+                        $signed(meet_handoff), $signed(derived));
+                    if (meet_handoff != derived)
+                        fail($sformatf("HANDOFF_CYCLES %0d, the output gives %0d", $signed(meet_handoff), $signed(derived)));
+                    back_to_back = derived;
+                    back_to_back_seen = 1'b1;
+
+                    // three single reads, each after a clear early in its chunk; once the end is found
+                    // to the cycle the rest read just either side of it
+                    for (chunk = 1; chunk <= 3; chunk = chunk + 1) begin
+                        chunk_anchor(base, chunk, anchor);
+                        if (low == high)
+                            threshold = (chunk % 2) ? low : low + 1;
+                        else
+                            threshold = low + (high - low + 2) / 2;
+                        use_status = ((anchor + threshold) % 2) != register_phase;
+                        offset = use_status ? threshold + 1 : threshold;
+                        write_at(REG_CONTROL, 32'd1, register_edge(anchor + 16));
+                        if (use_status) begin
+                            read_at(REG_STATUS, anchor + offset, data);
+                            seen = data[3];
+                        end
+                        else begin
+                            read_at(REG_CHUNKS, anchor + offset, data);
+                            seen = data != 0;
+                        end
+                        $display("%0s read %0d cycles after the last output beat: %0s", use_status ? "HANDOFF_VALID" : "CHUNKS",
+                            offset, seen ? "updated" : "not updated");
+                        if (seen)
+                            high = (threshold - 1 < high) ? threshold - 1 : high;
+                        else
+                            low = (threshold > low) ? threshold : low;
+                        if (low > high)
+                            fail($sformatf("reads of CHUNKS and HANDOFF_VALID disagree on the chunk end (%0s %0s at %0d)",
+                                use_status ? "HANDOFF_VALID" : "CHUNKS", seen ? "updated" : "not updated", offset));
+                    end
+                    if (low != high)
+                        fail($sformatf("chunk end found only between %0d and %0d cycles after the last output beat", low, high));
+                    $display("chunk end %0d cycles after the last output beat", low);
+
+                    // a clear against each of the next two chunk ends
+                    for (trial = 0; trial < 2; trial = trial + 1) begin
+                        chunk_anchor(base, 4 + trial, anchor);
+                        offset = register_edge(anchor + low - 3) - anchor + 2 * trial;
+                        delta = low - offset;
+                        write_at(REG_CONTROL, 32'd1, anchor + offset);
+                        wait_cycle(anchor + offset + 24);
+                        axi_read(REG_CHUNKS, data, response);
+                        axi_read(REG_CHUNK_CYCLES, chunk_time, response);
+                        axi_read(REG_HANDOFF_CYCLES, handoff, response);
+                        axi_read(REG_STATUS, status, response);
+                        $display("CLEAR_STATS taken %0d cycles before a chunk end: CHUNKS %0d CHUNK_CYCLES %0d HANDOFF_VALID %0d HANDOFF_CYCLES %0d",
+                            delta, data, chunk_time, status[3], $signed(handoff));
+
+                        // the clear acts in the two clk cycles after the write is taken and wins over an
+                        // update in either of them; a handoff lands one cycle after the chunk end
+                        chunk_kept = delta >= 3;
+                        handoff_kept = delta >= 2;
+                        if (data != (chunk_kept ? 32'd1 : 32'd0) || chunk_time != (chunk_kept ? meet_chunk_time : 32'd0))
+                            fail($sformatf("clear %0d cycles before a chunk end: CHUNKS %0d CHUNK_CYCLES %0d, expected %0d %0d",
+                                delta, data, chunk_time, chunk_kept, chunk_kept ? meet_chunk_time : 0));
+                        if (status[3] != handoff_kept || handoff != (handoff_kept ? meet_handoff : 32'd0))
+                            fail($sformatf("clear %0d cycles before a chunk end: HANDOFF_VALID %0d HANDOFF_CYCLES %0d, expected %0d %0d",
+                                delta, status[3], $signed(handoff), handoff_kept, handoff_kept ? $signed(meet_handoff) : 0));
+                    end
+                end
+            join
         end
     endtask
 
@@ -996,6 +1233,7 @@ module semeru_ssm_tb;
         jump_end = 0;
         interval_valid = 1'b0;
         last_chunk_cycle = 0;
+        chunk_outputs = 0;
         worst_interval = 0;
         output_held = 1'b0;
         output_held_beat = 0;
@@ -1020,6 +1258,11 @@ module semeru_ssm_tb;
         handoff_seen = 1'b0;
         meetings = 0;
         races = 0;
+        back_to_back_seen = 1'b0;
+        back_to_back = 0;
+        register_phase = 1'b0;
+        meet_chunk_time = 0;
+        meet_handoff = 0;
         output_phase = 0;
         output_stalling = 1'b0;
         output_hold = 1'b0;
@@ -1085,6 +1328,7 @@ module semeru_ssm_tb;
             x_check = 1'b1;
         end
         axi_read(REG_CONFIG, read_data, read_response);
+        register_phase = ar_cycle[0];
         columns = read_data[3:0];
         if (columns < 4'd2 || columns > 4'd4 || read_response != 2'd0)
             fail($sformatf("CONFIG reads %08h", read_data));
@@ -1103,7 +1347,12 @@ module semeru_ssm_tb;
                         @(negedge clk);
                 end
                 OP_WAIT_IDLE: wait_idle;
-                OP_WAIT: repeat (command[31:0]) @(negedge clk);
+                OP_WAIT: begin
+                    if (command[128])
+                        wait_chunks(command[31:0]);
+                    else
+                        repeat (command[31:0]) @(negedge clk);
+                end
                 OP_CORE_RESET: core_reset(command);
                 OP_REG_RESET: register_reset(command);
                 OP_SAME: begin
@@ -1112,7 +1361,12 @@ module semeru_ssm_tb;
                     else
                         same_cycle(command);
                 end
-                OP_RACE: race(command);
+                OP_RACE: begin
+                    if (command[155:152] == 4'd1)
+                        clear_meets_chunk_end(command);
+                    else
+                        race(command);
+                end
                 OP_PENDING: pending(command);
                 OP_STATS: check_stats(command);
                 OP_SPLIT: split_write(command);

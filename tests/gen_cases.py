@@ -132,7 +132,10 @@ class Case:
     def hold_output(self, hold):
         self.add(OP_HOLD, 1 if hold else 0)
 
-    def stats(self, chunks=None, handoff_valid=None, figures=False):
+    def wait_chunks(self, count):
+        self.add(OP_WAIT, 1, count)
+
+    def stats(self, chunks=None, handoff_valid=None, figures=False, from_output=False):
         arg = 0
         payload = 0
         if handoff_valid is not None:
@@ -141,6 +144,8 @@ class Case:
             arg |= 4
         if figures:
             arg |= 16
+        if from_output:
+            arg |= 32
         if chunks is not None:
             payload = chunks | (1 << 16)
         self.add(OP_STATS, arg, payload)
@@ -181,6 +186,10 @@ class Case:
         self.add(OP_RACE, beat_delay | (write_delay << 8), (1 << bit) | (bit << 32))
         self.beat(data, user)
         self.model.write_register(REG_STATUS, 1 << bit)
+
+    def clear_meeting(self, beats, chunks):
+        self.add(OP_RACE, 1 << 24, len(beats) | (chunks << 16))
+        self.send(beats)
 
     def pending_writes(self, first, second):
         (address_a, data_a), (address_b, data_b) = first, second
@@ -596,6 +605,28 @@ def regs():
     case.finish()
 
 
+def statistics():
+    rng = np.random.default_rng(1111)
+    case = Case("stats")
+
+    # chunks 0 to 6 locate the chunk end at the ports and meet clears with it; chunk 7 completes only
+    # after chunk 6 has ended, so the handoff between them is not counted
+    head = typical_head(rng, 256)
+    beats = model.input_beats(head)
+    case.write(REG_CONTROL, 1)
+    case.set_registers(head.length, head.shifts)
+    case.clear_meeting(beats[:-1], 8)
+    case.write(REG_CONTROL, 1)
+    case.wait_chunks(1)
+    case.send(beats[-1:])
+    case.wait_out(case.produced())
+    case.stats(chunks=1, handoff_valid=False, from_output=True)
+    case.wait_idle()
+    case.stats(chunks=2, handoff_valid=False)
+    case.read_status()
+    case.finish()
+
+
 def core_reset():
     rng = np.random.default_rng(707)
     case = Case("core_reset")
@@ -766,6 +797,7 @@ def main():
     saturate()
     starve()
     regs()
+    statistics()
     core_reset()
     register_reset()
     tags()
