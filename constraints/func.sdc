@@ -13,7 +13,8 @@ set_clock_uncertainty -hold 28 -from [get_clocks reg_clk] -to [get_clocks clk]
 # functional capture, chains and clock gates' test enable off
 set_case_analysis 0 [get_ports scan_en]
 
-source constraints/interface.sdc
+source constraints/environment.sdc
+source constraints/interface_func.sdc
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]

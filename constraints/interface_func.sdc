@@ -1,17 +1,3 @@
-# drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-
-# on-chip variation
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -late 1.05 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-
-# the SRAM's Liberty is typical only
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register [at_mean_arrival reg_clk]
@@ -40,9 +26,9 @@ set_input_delay {*}$register -min 0 $bus_in
 set_output_delay {*}$register -max 940 $bus_out
 set_output_delay {*}$register -min 0 $bus_out
 
-# scan ports
+# scan ports, static in this mode
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -max 200 $scan_inputs
+set_input_delay {*}$core -max 380 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 200 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 380 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

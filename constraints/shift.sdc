@@ -13,7 +13,8 @@ set_clock_uncertainty -hold 28 -from [get_clocks reg_clk] -to [get_clocks clk]
 # shift, every flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
-source constraints/interface.sdc
+source constraints/environment.sdc
+source constraints/interface_shift.sdc
 
 # resets
 set_input_delay {*}$core 0 [get_ports rst_n]

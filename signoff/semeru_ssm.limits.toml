@@ -58,6 +58,49 @@ output_ns = [0.0, 0.940]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
+# scan ports in the functional mode, held static by the NPU's test network
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# scan shift at 200 MHz: the NPU's scan distribution and the neighbours take 40% of the period on each side
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# clocks and resets
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -78,3 +121,8 @@ max = 12800
 figure = "bench_array_cols"
 min = 2
 max = 4
+
+# frozen outline: square bounding box of side 248.40 um, notch at the northeast
+[[goal]]
+figure = "die_area_um2"
+max = 61702.6
