@@ -2,129 +2,527 @@
 Semeru-SSM integration notes
 ============================
 
-Semeru-SSM is delivered as a flat hard block with an L-shaped outline whose
-notch, in the northeast of its bounding box, takes the NPU's vector unit. The
+Semeru-SSM is delivered as a flat hard block with an L-shaped outline. The NPU's
+vector unit, which consumes the output stream, sits in the notch in the
+northeast of the block's bounding box and abuts the output stream pins. The
 block's function, ports and registers are specified in *Semeru-SSM
-specification* and *Semeru-SSM ports and registers*. These notes list what the
-top level must provide and how a head is run.
+specification* and *Semeru-SSM ports and registers*. These notes give what the
+top level sees at the block's edge and what it must provide.
+
+Figures marked *run 2* come from signoff run 2 of the first full pass, the
+second run of *Whole sign-off on the routed block* in the run records. Figures
+marked *views* come from the hand-off views written from that run's database
+and SPEF (``make views``), and their comparison with the block (``make
+views-compare``). The block is not signed off, so these figures describe a
+block with open timing items.
 
 
 Hand-off views
 ==============
 
-``make views`` builds every view under ``build/flow/views`` from the finished
-block of ``make signoff``.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File under ``build/flow/views``
+     - Content
+   * - ``semeru_ssm.gds``
+     - the routed block, with the SRAM cells empty because the kit has no SRAM
+       layout
+   * - ``semeru_ssm.lef``
+     - abstract: bounding box, signal pins, VDD and VSS pins on M8 and M9,
+       obstructions over the L on every layer up to M7
+   * - ``semeru_ssm_ss.lib``, ``semeru_ssm_ff.lib``
+     - timing models of the ``func`` mode at SS and FF for setup and for the
+       late clock-to-output arcs, read with ``read_liberty -max``
+   * - ``semeru_ssm_ss_min.lib``, ``semeru_ssm_ff_min.lib``
+     - the same models with every clock-to-output arc at its earliest arrival,
+       read with ``read_liberty -min``
+   * - ``semeru_ssm.v``
+     - the scan-inserted routed netlist without fill
+   * - ``semeru_ssm.spef``
+     - parasitics extracted from the routed block
+   * - ``semeru_ssm_func.sdc``, ``semeru_ssm_shift.sdc``
+     - the block's own constraints of each mode, written out with the reference
+       registers of the port budgets named
+
+Each Liberty model is written in a session with its corner alone loaded, from
+the routed parasitics, with ideal clock edges at ``clk`` and ``reg_clk``, no
+driving cell on any input and no load on any output. The models carry no
+on-chip variation and no clock uncertainty, so the top applies its own. Their
+clock-to-output tables are indexed by the load that the top puts on the pin,
+and their setup and hold arcs are single values at the pin. The SDC files lose
+the comments that give the reasons for the timing exceptions.
+
+``write_timing_model`` keeps only the latest arrival at each output, which lies
+up to 136.8 ps after the earliest one at SS and 68.0 ps at FF (both on
+``s_axis_tready``). With one Liberty file per corner the top's hold checks
+beyond the block would be optimistic by that much, so the ``_min`` models carry
+each output's earliest arrival and must be read for min analysis.
+
+VDD and VSS appear in the Liberty models as pins without arcs.
+
+
+Outline and abutment
+====================
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 40 60
 
-   * - View
-     - Content
-   * - GDS (``semeru_ssm.gds``)
-     - the routed block; the SRAM cells are empty, since the kit has no SRAM
-       layout
-   * - LEF (``semeru_ssm.lef``)
-     - the bounding box, pins, obstructions on every layer over the L, and the
-       M9 supply pins; the notch is free on every layer
-   * - Liberty (``semeru_ssm_ss.lib``, ``semeru_ssm_ff.lib``)
-     - timing models of the ``func`` mode at SS and FF, each written with its
-       corner alone loaded and with the routed parasitics
-   * - netlist (``semeru_ssm.v``)
-     - the scan-inserted, routed Verilog netlist without fill
-   * - SPEF (``semeru_ssm.spef``)
-     - parasitics extracted from the routed block
-   * - SDC (``semeru_ssm_func.sdc``, ``semeru_ssm_shift.sdc``)
-     - the block's constraints for each mode, written out with the reference
-       registers of the port budgets named
+   * - Item
+     - Value
+   * - bounding box (LEF ``SIZE``)
+     - 248.40 um x 248.40 um, origin at the southwest corner
+   * - notch
+     - x from 149.04 um to 248.40 um, y from 136.08 um to 248.40 um
+       (99.36 um x 112.32 um)
+   * - area of the L
+     - 50,542.44 um^2 of the 61,702.56 um^2 bounding box
+   * - core margin
+     - cells and macros lie at least 2.16 um inside the outline
+   * - signal layers
+     - M1 to M7, with pins on M4 and M5
+   * - supply layers
+     - M8 and M9, supply straps only
 
-The LEF cannot describe an L outline, because the kit's technology LEF has no
-overlap layer, so the top level must accept the vector unit inside the
-block's bounding box. The pins lie under the obstructions of their own layers
-(M4 on the west edge, M5 beneath the notch). The Liberty models are written
-without the input driving cells of the block's constraints, since the top level
-adds its own drivers. They carry no on-chip variation and no clock uncertainty,
-and their clock-to-output arcs include the block's clock insertion delay
-(``m_axis_tdata[0]`` from ``clk`` takes 449.5 ps at SS and 270.3 ps at FF in the
-views of *Whole sign-off on the routed block*), which the top-level tree must
-allow for. The SDC files lose the comments that give the reasons for the
-timing exceptions.
+The kit's technology LEF has no overlap layer, so the LEF states the bounding
+box and cannot state the L. It leaves the notch free instead. The obstructions
+cover exactly the L on every layer up to M7, as two rectangles each (the full
+width below y = 136.08 um and the west arm above it). M8, M9 and the pad layer
+carry no obstruction, only the supply pins.
 
-Timing through the macros rests on the kit's typical-only SRAM views, derated
-by 10% at the slow corner, so the Liberty models' arcs that involve a macro are
-estimates. The block is not signed off (README, Targets and results), so the
-views describe a block with open timing and layout items.
-
-
-Clocks and resets
-=================
-
-``reg_clk`` must be divided synchronously from the source of ``clk`` outside the
-block, with its rising edges coinciding with every other rising edge of ``clk``
-at the block's ports. The skew between the ``clk`` and ``reg_clk`` ports must
-not exceed 20 ps at any corner. The block's constraints add this skew to the
-uncertainty between the two clocks in both directions, for setup and for hold,
-so a larger skew is not covered by the block's timing.
-
-The register port is timed against ``reg_clk``, which the block receives on its
-own port. The interconnect that drives the port must run on that same divided
-clock. The port budgets that the top must meet on its side are given in
-*Semeru-SSM specification*, section Timing targets.
-
-``rst_n`` and ``reg_rst_n`` may assert at any time and are synchronized inside
-the block. Because the registers behind them reset synchronously, the domain's
-clock must run while its reset is asserted, and the reset must stay asserted for
-at least four rising edges of that clock. Each reset may be used alone, with the
-effects given in *Semeru-SSM ports and registers*, section Resets.
+The vector unit is placed in the notch, overlapping the block's bounding box
+but none of its shapes. The top must place both as fixed instances and accept
+that overlap of the bounding boxes. Its south edge abuts the block's inner
+edge at y = 136.08 um, where the output stream pins end, and its west edge
+abuts x = 149.04 um, which has no pins. The block's supply straps stop at least
+1 um short of the inner edges.
 
 
 Pins
 ====
 
+Every signal pin is a rectangle of 0.024 um by 0.48 um that ends on the
+outline, on M4 at the west edge and on M5 at the south and inner edges. The
+positions are those of the DEF, which the LEF repeats exactly (*views*).
+
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 24 10 36 14 16
 
-   * - Edge
-     - Ports
-   * - west, lower half
-     - input stream (``s_axis_*``)
-   * - west, upper half
-     - AXI4-Lite (``s_axil_*``)
-   * - west
-     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
-   * - inner edge beneath the notch
-     - output stream (``m_axis_*``), facing the vector unit
-   * - south, west half
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+   * - Ports
+     - Layer
+     - Edge and span (um)
+     - Pitch (um)
+     - Count
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid``,
+       ``s_axis_tready``
+     - M4
+     - west, y = 12.80 to 108.56
+     - 0.72
+     - 134
+   * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``
+     - M4
+     - west, y = 115.52, 117.97, 120.42, 122.87
+     - 2.448
+     - 4
+   * - ``s_axil_*``
+     - M4
+     - west, y = 129.32 to 157.26
+     - 0.288
+     - 98
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid``, ``m_axis_tready``
+     - M5
+     - inner edge beneath the notch (y = 136.08), x = 153.40 to 239.51
+     - 0.624
+     - 139
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - south, x = 13.93 to 109.16
+     - 2.976
+     - 33
 
-The supply pins are the block's M9 straps (``VDD`` and ``VSS``), to which the top
-grid connects. The block routes its signals on M1 to M7 and its power mesh on M8
-and M9.
+The order of the bits within each group follows the DEF and the LEF. No pin
+lies on the north edge, the east edge or the notch's west edge.
 
 
-Power
-=====
+Supply
+======
 
-The block's static IR drop stays within 3% on each rail, measured from its M9
-supply pins with 4 mW taken in each macro. The drop of the top-level grid up to
-those pins adds to it. The top's own share of the SoC's supply allowance must
-therefore exclude the block's 3%.
+VDD and VSS are pins on the block's M8 and M9 straps, which are 1.6 um wide at
+a pitch of 21.6 um for each net. The M9 straps run north-south, the M8 straps
+east-west, and each layer holds 11 VDD and 12 VSS straps. The top connects its
+grid or its bumps to the M9 straps. The pads may sit over the block, since the
+pad layer is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (*run 2*, TT)
+     - VDD
+     - VSS
+   * - static drop inside the block
+     - 1.18% (8.3 mV)
+     - 1.05% (7.3 mV)
+   * - share of the 3% left to the top's grid
+     - 1.82% (12.7 mV)
+     - 1.95% (13.7 mV)
+
+The block's drop is measured from its M9 pins held at the supply, with the
+workload's activity and 4 mW in each of the nine SRAM macros, and its worst
+point on VDD is at ``u_state3``. The drop of the top's grid up to those pins
+adds to it, so the top's grid may drop no more than the second row up to any of
+the block's pins. The block draws 87.0 mW at TT on the workload (*run 2*), of
+which 63.2 mW is counted in the macros. Both the power and the drop rest on the
+4 mW per macro and on the SRAM's typical-only view, and are estimates.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - 943 ps (1.06 GHz)
+     - 5 ns (200 MHz)
+   * - ``reg_clk``
+     - 1,886 ps, rising edges on every other rising edge of ``clk``
+     - 5 ns, in phase with ``clk``
+
+``reg_clk`` must be divided synchronously from the source of ``clk`` outside the
+block, so that each clock has one root. At the block's pins the rising edges of
+``reg_clk`` coincide with every other rising edge of ``clk``, and the two pins
+may be at most 20 ps apart at any corner. The block's constraints add these
+20 ps to the uncertainty between the clocks, for setup and for hold, so a
+larger skew at the pins is not covered by the block's timing. A port on the
+register bus is timed against ``reg_clk`` and must be driven and sampled on that
+clock at the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - FF
+     - Source
+   * - ``clk`` pin capacitance
+     - 20.8 fF
+     - 21.7 fF
+     - *views*
+   * - ``reg_clk`` pin capacitance
+     - 3.1 fF
+     - 3.3 fF
+     - *views*
+   * - ``clk`` pin to its sinks, earliest to latest
+     - 263 to 391 ps
+     - 173 to 263 ps
+     - *views*
+   * - ``reg_clk`` pin to its sinks, earliest to latest
+     - 408 to 432 ps
+     - 236 to 251 ps
+     - *views*
+   * - mean arrival at the registers of ``clk``
+     - 400.3 ps
+     - 233.4 ps
+     - *run 2*
+   * - mean arrival at the registers of ``reg_clk``
+     - 438.2 ps
+     - 250.4 ps
+     - *run 2*
+
+The insertion delays are the Liberty models' clock tree arcs, without on-chip
+variation. The mean arrivals are sign-off's, each register taken midway between
+its early and late arrival, and the port budgets below are counted from them.
+The top's tree is balanced against these arrivals: its own registers that talk
+to the block must see the clock when the block's registers do. The mean arrival
+of ``reg_clk`` lies 37.9 ps after that of ``clk`` at SS (*run 2*), against the
+30 ps that the project's clock check allows.
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
+active low, asserts asynchronously at its pin and is released inside the block
+by a two-flop synchronizer on the second rising edge of its own clock. The
+registers behind it reset synchronously, so the domain's clock must run while
+the reset is asserted, and the reset must stay asserted for at least four
+rising edges of that clock. While a domain is in reset, every valid and ready
+output of its ports is low, so no transfer completes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Buffers, tiles in flight, the output FIFO, ``STATUS`` and the
+       statistics are cleared, and the input discards beats until the next
+       sequence start. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
+       registers keep their values and stay accessible. An output sequence cut
+       by the reset never gets ``m_axis_tlast``.
+   * - ``reg_rst_n`` alone
+     - ``SEQ_LEN`` and the shifts return to their reset values, the register
+       port's readies and valids are low, and an outstanding transaction gets
+       no response. The core keeps running with the values already copied and
+       takes the reset values from the next accepted sequence start.
+   * - both
+     - both of the above
+
+``s_axis_tready`` rises at the second rising edge of ``clk`` after ``rst_n`` is
+deasserted. A register request already offered when ``reg_rst_n`` is deasserted
+is accepted at the fourth rising edge of ``reg_clk``. The full rules are in
+*Semeru-SSM ports and registers*, section Resets.
+
+The constraints bound the path from each reset pin to its synchronizer by
+943 ps and check no hold on it. The resets need no timing relation to the
+clocks at the top, since each is synchronized inside the block.
+
+
+Interface timing
+================
+
+The block's constraints assume the external delays below on each side of the
+boundary. Each is counted from the mean clock arrival at the block's registers
+(*Clocks*), with the minimum at 0 ps on every port, and sign-off judges the
+block against them at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tvalid`` (in),
+       ``s_axis_tready`` (out)
+     - ``clk``
+     - 380 ps
+     - 2.0 ns
+   * - ``m_axis_*`` (out), ``m_axis_tready`` (in)
+     - ``clk``
+     - 330 ps
+     - 2.0 ns
+   * - ``s_axil_*``
+     - ``reg_clk``
+     - 940 ps
+     - 2.0 ns
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - ``clk``
+     - 380 ps, static
+     - 2.0 ns
+   * - ``scan_en``
+     - none
+     - held at 0
+     - held at 1
+
+On the top's side, an input must reach the block's pin no later than its budget
+after the clock edge, and an output must reach the register that captures it
+within its budget of the pin, both counted with the clock as the block's
+registers see it.
+The block's constraints take a ``BUFx2_ASAP7_75t_R`` driving every input and
+5 fF on every output.
+
+
+Boundary timing
+===============
+
+The Liberty models give the top the block's side of every interface path. The
+figures below are their worst values over each group of pins, with 5 fF on
+the outputs. Setup and hold are the margins that the data needs at the pin
+around the clock edge at the ``clk`` or ``reg_clk`` pin, and the clock to
+output is counted from that edge. Hold times near the insertion delay are
+normal, because the block's registers see the clock some 400 ps (SS) after the
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ports (*views*, ps)
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - ``s_axis`` inputs
+     - 12.1
+     - 247.5
+     - -19.9
+     - 171.4
+   * - ``m_axis_tready``
+     - 129.6
+     - 243.7
+     - 38.5
+     - 159.0
+   * - ``s_axil`` inputs
+     - -9.1
+     - 349.1
+     - -20.1
+     - 205.7
+   * - ``scan_in``
+     - -153.2
+     - 344.8
+     - -91.9
+     - 197.7
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Clock to output (*views*, ps)
+     - Latest, SS
+     - Earliest, SS
+     - Latest, FF
+     - Earliest, FF
+   * - ``s_axis_tready``
+     - 564.8
+     - 425.7
+     - 325.0
+     - 255.2
+   * - ``m_axis`` outputs
+     - 619.5
+     - 407.8
+     - 363.1
+     - 250.6
+   * - ``s_axil`` outputs
+     - 619.5
+     - 515.2
+     - 348.3
+     - 294.6
+   * - ``scan_out``
+     - 625.2
+     - 456.4
+     - 378.5
+     - 271.0
+
+Within its own constraints the block leaves the hold margins below at its
+ports (``make views-margins`` on the database and SPEF of run 2, one corner a
+session). The only miss at the boundary is ``scan_in[0]`` into the first flop of
+chain 0, which sign-off also reports (-34.3 ps at SS and -25.6 ps at FF in
+``func``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Worst hold slack (ps)
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+   * - ``s_axis`` inputs
+     - 18.6
+     - 0.1
+     - 16.8
+     - 1.6
+   * - ``m_axis_tready``
+     - 17.5
+     - 11.0
+     - 15.7
+     - 4.8
+   * - ``s_axil`` inputs
+     - 14.3
+     - 1.6
+     - 14.3
+     - 1.6
+   * - ``scan_in``
+     - -34.3
+     - -25.6
+     - -36.1
+     - -31.9
+   * - ``s_axis_tready``
+     - 101.9
+     - 43.5
+     - 103.7
+     - 49.8
+   * - ``m_axis`` outputs
+     - 80.4
+     - 38.9
+     - 190.7
+     - 94.8
+   * - ``s_axil`` outputs
+     - 92.0
+     - 46.0
+     - 92.0
+     - 46.0
+   * - ``scan_out``
+     - 132.1
+     - 59.1
+     - 133.9
+     - 65.4
+
+The input margins at FF are a few picoseconds, so the top's clock must not
+reach the registers that drive the block's inputs earlier than the block's mean
+arrival.
+
+``make views-compare`` times the block and its Liberty models alike at each
+corner, with ideal clock edges, 0 ps external delays and 5 fF loads, and
+requires every port's setup and hold slack to agree within 5 ps. On the views
+of run 2 the worst differences were 0.01 ps on the inputs, 1.5 ps on the
+functional outputs (``m_axis_tvalid``) and 4.3 ps on ``scan_out[5]`` at FF,
+whose long net the model's load table covers least well.
 
 
 Scan
 ====
 
-The block is full scan with 16 chains, ``scan_in[k]`` to ``scan_out[k]``.
-``scan_en`` selects shift and also enables every clock gate. In shift mode both
-clocks run at 5 ns (200 MHz). Chains that pass between ``clk`` and ``reg_clk``
-flops carry lockup latches, so the two clocks may be pulsed together. Both
-resets must be held deasserted during shift. The chains and their lengths are
-those of the scan-inserted netlist. The macros are not in the chains.
+The block is full scan, with every flop except the four reset synchronizer
+flops on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The chains
+are stitched by location after placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - chains
+     - 16, 13,260 flops in all
+   * - length
+     - 829 flops (chains 0 to 11), 828 flops (chains 12 to 15)
+   * - ``reg_clk`` flops
+     - 89, at the start of chain 0
+   * - lockup latches
+     - one, in chain 0 where it passes from ``reg_clk`` to ``clk``
+   * - shift
+     - both clocks at 5 ns (200 MHz), in phase
+   * - ``scan_en``
+     - 1 in ``shift`` and 0 in ``func``, also the test enable of every clock
+       gate
+   * - resets
+     - both deasserted during shift
+   * - macros
+     - not on the chains
+
+``scan_en`` is held constant in both modes, so the block does not time its
+changes. The tester or the top must change it with both clocks stopped.
+``make scan-shift`` flushes all 16 chains of the routed netlist in simulation,
+and it passed on the netlist of signoff run 1 of the first full pass.
 
 
-Running a head
-==============
+Estimates
+=========
+
+The kit's SRAM has only a typical view. The following figures rest on it and
+are estimates: timing inside the block through a macro, which is timed with an
+extra 10% derate, and power and IR drop, which also take 4 mW in each macro. No
+path from an input port or to an output port passes through a macro, so the
+Liberty models and the boundary figures do not rest on it.
+
+
+Programming a head
+==================
 
 A head is programmed through the registers and then streamed:
 
@@ -135,11 +533,42 @@ A head is programmed through the registers and then streamed:
 3. Take O from the output stream. ``m_axis_tlast`` marks the head's last beat.
 
 The values are copied when the head's sequence-start beat is accepted, so the
-registers for the next head may be written as soon as that beat has gone, while
-the current head is still computing. Heads may follow each other on the input
-stream without a gap.
+registers for the next head may be written as soon as that beat has gone.
+Heads may follow each other on the input stream without a gap.
 
-``STATUS.TAG_ERROR`` and ``STATUS.DISCARD`` report a broken stream and are
-cleared by writing 1. ``STATUS.BUSY`` low means the block holds no work. The
-worst chunk time, the worst handoff and the chunk count can be read and cleared
-for monitoring.
+
+Building the views
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Result
+   * - ``make views``
+     - every view under ``build/flow/views`` from the finished block
+   * - ``make build/flow/views/semeru_ssm.lef``
+     - the abstract LEF
+   * - ``make build/flow/views/semeru_ssm_ss.lib``,
+       ``make build/flow/views/semeru_ssm_ff.lib``
+     - one corner's Liberty models, late and early, in one session
+   * - ``make build/flow/views/semeru_ssm_func.sdc``,
+       ``make build/flow/views/semeru_ssm_shift.sdc``
+     - one mode's constraints
+   * - ``make gds``
+     - ``build/flow/final.gds``, which ``make views`` copies with the netlist
+       and the SPEF
+   * - ``make views-compare``
+     - the Liberty models against the block at SS and FF, and the LEF
+       against the DEF, failing on any difference beyond the tolerance
+   * - ``make views-compare-bad``
+     - must reject a LEF with ``m_axis_tdata[5]`` moved by 1 um and the FF
+       models compared against the block at SS
+   * - ``make views-margins``
+     - worst setup and hold slack of each group of ports under the block's
+       own constraints, in both modes at SS and FF
+
+Each view depends on the finished database, so these targets first run any
+stage of the flow whose inputs have changed. ``VIEWS_TOLERANCE`` (5 ps) sets the
+timing tolerance of the comparison.
