@@ -24,6 +24,7 @@ libs = $(filter-out %FAKE.lib,$(foreach vt,$(1),$(wildcard $(LIB_DIR)/asap7sc7p5
 export DESIGN BUILD_DIR ARRAY_COLS RTL_FILES THREADS OUTLINE_WIDTH UTILIZATION CLOCK_PERIOD PLATFORM_DIR ROUTE_ITERATIONS
 export SYNTH_LIBS := $(call libs,LVT,SS)
 export SS_LIBS := $(call libs,LVT SLVT,SS) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+export TT_LIBS := $(call libs,LVT SLVT,TT) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 export FF_LIBS := $(call libs,LVT SLVT,FF) $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 export MACRO_LIB := $(LIB_DIR)/fakeram_256x128.lib
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -36,7 +37,7 @@ YOSYS ?= yosys
 KLAYOUT ?= klayout
 OPENROAD ?= taskset -c $(CPUS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
-STAGES := synth scan floorplan pdn global_place place cts global_route detailed_route finish
+STAGES := synth scan floorplan pdn global_place place cts global_route detailed_route eco finish
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
@@ -47,10 +48,10 @@ floorplan_inputs := flow/floorplan.tcl flow/setup.tcl $(BUILD_DIR)/scan.odb
 pdn_inputs := flow/pdn.tcl flow/setup.tcl $(BUILD_DIR)/floorplan.odb
 global_place_inputs := flow/global_place.tcl flow/scan_stitch.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/pdn.odb
 place_inputs := flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/global_place.odb
-cts_inputs := flow/cts.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/place.odb
+cts_inputs := flow/cts.tcl flow/scan_reorder.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/place.odb
 global_route_inputs := flow/global_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/cts.odb
 detailed_route_inputs := flow/detailed_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/global_route.odb
-final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb
+final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/eco.odb
 
 synth_settings := $(ARRAY_COLS) $(CLOCK_PERIOD) $(SYNTH_LIBS) $(DONT_USE)
 floorplan_settings := $(OUTLINE_WIDTH) $(UTILIZATION)
@@ -90,7 +91,7 @@ $(STAMP_DIR)/place.hash: $(BUILD_DIR)/global_place.odb
 $(STAMP_DIR)/cts.hash: $(BUILD_DIR)/place.odb
 $(STAMP_DIR)/global_route.hash: $(BUILD_DIR)/cts.odb
 $(STAMP_DIR)/detailed_route.hash: $(BUILD_DIR)/global_route.odb
-$(STAMP_DIR)/final.hash: $(BUILD_DIR)/detailed_route.odb
+$(STAMP_DIR)/final.hash: $(BUILD_DIR)/eco.odb
 
 $(BUILD_DIR)/%.odb: $(STAMP_DIR)/%.hash
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
@@ -144,8 +145,10 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUIL
 	signoff run signoff/semeru_ssm.toml $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(BUILD_DIR)/final.v || failed=1; \
 	$(MAKE) --no-print-directory bench-icarus-reset || failed=1; \
-	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/detailed_route.odb CHECK_STAGE=placed || failed=1; \
-	SPEF_SS=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/detailed_route.odb || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(BUILD_DIR)/eco.odb CHECK_STAGE=placed || failed=1; \
+	for corner in ss tt ff; do \
+		SPEF=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/eco.odb CORNER=$$corner || failed=1; \
+	done; \
 	exit $$failed
 
 clean-flow:
@@ -154,12 +157,16 @@ clean-flow:
 # clock trees and Vt mix after the clock tree, and their rejection of a database without a tree
 CLOCKS_ODB ?= $(BUILD_DIR)/cts.odb
 
+CORNER ?= ss
+
 check-clocks: $(CLOCKS_ODB)
-	ODB=$< $(OPENROAD) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks.log 2>&1 || { grep -e FAIL -e Error $(LOG_DIR)/check_clocks.log; exit 1; }
-	@grep -e PASS -e check_clocks $(LOG_DIR)/check_clocks.log
+	ODB=$< CORNER=$(CORNER) $(OPENROAD) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks_$(CORNER).log 2>&1 \
+		|| { grep -e FAIL -e Error -e check_clocks $(LOG_DIR)/check_clocks_$(CORNER).log; exit 1; }
+	@grep -e PASS -e check_clocks $(LOG_DIR)/check_clocks_$(CORNER).log
 
 check-clocks-bad: $(BUILD_DIR)/place.odb
 	@if ODB=$< $(OPENROAD) scripts/check_clocks.tcl > $(LOG_DIR)/check_clocks_bad.log 2>&1; then \
 	  echo "check_clocks passed a database without a clock tree"; exit 1; \
 	else grep FAIL $(LOG_DIR)/check_clocks_bad.log; echo "database without a clock tree rejected"; fi
+include flow/eco.mk
 include flow/views.mk

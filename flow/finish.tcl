@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 set ::clock_tree_built 1
-load_stage $build/detailed_route.odb
+load_stage $build/eco.odb
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -22,7 +22,7 @@ write_db $build/final.odb.tmp
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build/final.spef
-foreach corner {ss ff} {
+foreach corner {ss tt ff} {
   read_spef -corner $corner $build/final.spef
 }
 check_constrained final

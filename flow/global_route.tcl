@@ -12,13 +12,14 @@ set_global_routing_layer_adjustment M3 0.4
 
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
-# repair with routed parasitics
+# repair with routed parasitics, at every corner
+# Hold keeps 10 ps in hand, which the routed database's own repair then trims against extracted parasitics.
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 50 -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

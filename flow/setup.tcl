@@ -4,8 +4,8 @@ set_thread_count $::env(THREADS)
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 
 proc read_libraries {} {
-  define_corners ss ff
-  foreach corner {ss ff} {
+  define_corners ss tt ff
+  foreach corner {ss tt ff} {
     foreach lib $::env([string toupper $corner]_LIBS) {
       read_liberty -corner $corner $lib
     }
@@ -56,10 +56,13 @@ proc set_parasitic_estimates {} {
 
 # scan_en stays free in the flow so that shift paths get hold repair
 # Its setup is never judged at sign-off, where both modes hold it constant, so the flow leaves it out.
+# The same holds for the setup of the scan inputs: the functional mode never selects them, and shift
+# runs at 5 ns, so timing them at the core clock's period only strings repair buffers along the chains.
 proc read_flow_constraints {} {
   read_constraints constraints/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_pins -hierarchical */SI]
 }
 
 proc load_stage {odb} {

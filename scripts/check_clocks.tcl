@@ -1,5 +1,5 @@
-# clock trees and threshold-voltage mix of a database after the clock tree:
-# ODB=... [SPEF_SS=...] openroad -exit scripts/check_clocks.tcl
+# clock trees and threshold-voltage mix of a database after the clock tree, at one corner:
+# ODB=... [CORNER=ss|tt|ff] [SPEF=...] openroad -exit scripts/check_clocks.tcl
 source flow/setup.tcl
 set failures 0
 
@@ -13,14 +13,20 @@ proc result {ok text} {
   }
 }
 
-read_libraries
+# one corner a session, as sign-off reads them
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
+define_corners $corner
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty $lib
+}
+read_liberty $::env(MACRO_LIB)
 read_db $::env(ODB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-if {[info exists ::env(SPEF_SS)]} {
-  read_spef -corner ss $::env(SPEF_SS)
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
 } else {
   set_parasitic_estimates
   estimate_parasitics -placement
@@ -87,7 +93,7 @@ if {[dict exists $means clk] && [dict exists $means reg_clk]} {
   result [expr {abs($offset) <= 30.0}] [format "reg_clk mean insertion %+.1f ps from clk's, within 30 ps" $offset]
 }
 
-puts "check_clocks: $failures failed"
+puts "check_clocks at $corner: $failures failed"
 if {$failures} {
   exit 1
 }

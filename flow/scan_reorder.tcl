@@ -1,0 +1,119 @@
+# scan chains reordered by clock leaf
+# Stitched by location before the tree was built, a chain passes from one leaf's flops to another's at
+# almost every step, and each pass to a later leaf costs hold buffers on the shift path. Within each
+# chain, the flops on one leaf now follow each other, in the order in which the chain first reached
+# their leaf. Chains keep their lengths, ends and lockup latches.
+
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# the next scan input or lockup latch behind a net, through repair buffers
+proc next_in_chain {net} {
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
+      return $iterm
+    }
+  }
+  foreach iterm [input_loads $net] {
+    if {[is_buffer [$iterm getInst]]} {
+      set found [next_in_chain [[[$iterm getInst] findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+# the load on a net that leads to a port, through repair buffers
+proc toward_port {net name} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} {
+      return $bterm
+    }
+  }
+  foreach iterm [input_loads $net] {
+    if {[is_buffer [$iterm getInst]] && [toward_port [[[$iterm getInst] findITerm Y] getNet] $name] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+set chain_report [open $reports/scan_chains.txt w]
+set moved 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set members {}
+  set latches 0
+  while {[set iterm [next_in_chain $net]] ne "NULL"} {
+    set inst [$iterm getInst]
+    if {[string match scan_lockup_* [$inst getName]]} {
+      incr latches
+      set flops [concat $flops $members]
+      set members {}
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    lappend members $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  set tail [toward_port $net "scan_out\[$chain\]"]
+  if {![llength $members] || $tail eq "NULL"} {
+    error "scan chain $chain cannot be traced"
+  }
+
+  set order {}
+  foreach inst $members {
+    dict lappend order [[$inst findITerm CLK] getNet] $inst
+  }
+  set previous [[[lindex $members 0] findITerm SI] getNet]
+  set reordered {}
+  dict for {leaf insts} $order {
+    foreach inst $insts {
+      set input [$inst findITerm SI]
+      if {[$input getNet] ne $previous} {
+        $input disconnect
+        $input connect $previous
+        incr moved
+      }
+      lappend reordered $inst
+      set previous [[$inst findITerm QN] getNet]
+    }
+  }
+  if {[$tail getNet] ne $previous} {
+    $tail disconnect
+    $tail connect $previous
+  }
+  set all [concat $flops $reordered]
+  puts $chain_report "chain $chain flops [llength $all] lockup_latches $latches first [[lindex $all 0] getName] last [[lindex $all end] getName]"
+}
+close $chain_report
+
+# repair buffers left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![is_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ![llength [input_loads $output]] && ![llength [$output getBTerms]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "scan chains reordered by clock leaf: $moved scan inputs moved, $removed buffers removed"
