@@ -93,7 +93,7 @@ proc buffer_ahead {iterm master name} {
 
 # SRAM clock pins off the tree
 # The builder would put them on its macro tree with the clock gates, where their arrivals spread over
-# 100 ps. They are hung on buffers of their own once the tree stands.
+# 100 ps. They get a branch of their own once the tree stands.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -152,6 +152,7 @@ puts "clock gates split $clones times"
 detailed_placement
 
 # enables of moved and split gates
+estimate_parasitics -placement
 repair_design
 detailed_placement
 
@@ -168,67 +169,59 @@ foreach port {clk reg_clk} {
     -buffer_name ${port}_root_buffer -net_name ${port}_root \
     -location [list [expr {[micron [$box xMax]] + 1.0}] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
+
+# SRAM clock pins on chains of their own from the root
+# A load added to the builder's nets would slow every register beneath it, and one wire from the root to
+# the far SRAMs would take hundreds of picoseconds, so each SRAM pin gets its own chain of buffers spread
+# along an L from the root buffer to the pin. The chain aims early, at about 28 ps a link at SS, and the
+# balancing below adds the rest.
 update_timing
-set target [report_arrivals clk [clock_pins clk]]
-
-# SRAM clock pins on buffers from the nearest early, ungated tree net
-proc gated {net} {
-  for {set depth 0} {$depth < 40} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 0
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-      return 1
-    }
-    set net [[clock_input [$driver getInst]] getNet]
-  }
-  return 1
-}
-
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver [driver_of $net]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]] && ![gated $net]} {
-    lappend tree_nets $net [arrival $driver]
-  }
-}
+set flops_mean [report_arrivals clk [clock_pins clk]]
+set root_buffer [[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst]
+set root_net [[$root_buffer findITerm Y] getNet]
+set root_arrival [arrival [$root_buffer findITerm Y]]
+lassign [$root_buffer getLocation] x0 y0
 set sram_offset 10.0
+set links [expr {max(1, int(($flops_mean - $sram_offset - $root_arrival - 25.0) / 28.0))}]
+set link_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set index 0
 foreach sram $srams {
   set pin [$sram findITerm clk]
   set box [$pin getBBox]
-  set px [expr {[$box xMin] - 2 * $dbu}]
-  set py [$box yMin]
-  set best_cost 1e18
-  foreach {net net_arrival} $tree_nets {
-    foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      set distance [micron [expr {abs($x - $px) + abs($y - $py)}]]
-      # 0.4 ps/um of wire and 25 ps for the new buffer, estimated at SS
-      set late [expr {$net_arrival + 0.4 * $distance + 25 > $target - $sram_offset}]
-      set cost [expr {$distance + ($late ? 1000 : 0)}]
-      if {$cost < $best_cost} {
-        set best_cost $cost
-        set best $net
-      }
+  set x1 [expr {[$box xMin] - 2 * $dbu}]
+  set y1 [$box yMin]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set previous $root_net
+  for {set link 0} {$link < $links} {incr link} {
+    set distance [expr {$length * ($link + 1) / ($links + 1)}]
+    if {$distance <= abs($x1 - $x0)} {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $distance}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($distance - abs($x1 - $x0))}]
     }
+    set buffer [odb::dbInst_create $block $link_master sram_clock_link_${index}_$link]
+    set net [odb::dbNet_create $block sram_clock_link_net_${index}_$link]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set previous $net
   }
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $px $py
+  $buffer setLocation $x1 $y1
   $buffer setPlacementStatus PLACED
-  puts "[$sram getName] clocked from [$best getName]"
   incr index
 }
+puts "SRAM clock pins on chains of $links links"
 detailed_placement
 
 # leaf groups balanced
@@ -256,6 +249,7 @@ for {set round 0} {$round < 6} {incr round} {
     set inst [$block findInst $driver]
     set goal [expr {[string match sram_clock_buffer_* $driver] ? $target - $sram_offset : $target}]
     set error [expr {[mean [lmap iterm $iterms {arrival $iterm}]] - $goal}]
+
     if {$error >= -8.0} {
       continue
     }
