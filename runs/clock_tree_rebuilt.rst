@@ -181,4 +181,4 @@ The worst setup path at global route is a prefix-unit register,
 ``pow_req_lo[12]_reg`` to ``u_prefix.g_lane[2].argument[20]_reg``, at -1.7 ps.
 The PE product registers, whose capture branch was 64 ps ahead of the launch in
 the first pass, come next, at -1.3 ps (``u_pe_array.g_row[3].g_col[1]``),
-against -22.5 ps before. Five endpoints miss, all by less than 2 ps.
+against -22.5 ps before. The misses add up to -8.9 ps, none beyond 1.7 ps.
