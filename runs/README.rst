@@ -205,6 +205,34 @@ an SRAM rest on its typical-only view and are estimates.
      - 0 (routing check and deck)
      - 24,988
 
+   * - `clock_tree_rebuilt`_
+     - 2
+     - placement
+     - -0.5
+     - -0.9
+     - 
+     - 
+     - 
+     - 23,642
+   * - `clock_tree_rebuilt`_
+     - 2
+     - clock tree rebuilt, scan chains reordered, repair
+     - -1.6
+     - -14.4
+     - +4.8
+     - 
+     - 
+     - 24,835
+   * - `clock_tree_rebuilt`_
+     - 2
+     - global route with repair
+     - -1.7
+     - -8.9
+     - +9.4
+     - 0
+     - 
+     - 24,953
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
@@ -218,3 +246,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _clock_gate_balance: clock_gate_balance.rst
 .. _routing_detailed: routing_detailed.rst
 .. _signoff_routed: signoff_routed.rst
+.. _clock_tree_rebuilt: clock_tree_rebuilt.rst
