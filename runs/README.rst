@@ -233,6 +233,25 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 24,953
 
+   * - `routing_rebuilt`_
+     - 2
+     - detailed route
+     - +5.7 (extracted, flow)
+     - 
+     - -37.7 (SS), -21.8 (FF), extracted, flow
+     - 
+     - 0 (router)
+     - 24,953
+   * - `routing_rebuilt`_
+     - 2
+     - repair on the routed database
+     - 
+     - 
+     - 
+     - 
+     - 1,588, then 1,204 (router), stopped by DRT-1231
+     - 
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
@@ -247,3 +266,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _routing_detailed: routing_detailed.rst
 .. _signoff_routed: signoff_routed.rst
 .. _clock_tree_rebuilt: clock_tree_rebuilt.rst
+.. _routing_rebuilt: routing_rebuilt.rst

@@ -40,3 +40,44 @@ inserted 18 buffers, and the worst endpoint was a scan input::
 
     0 |  0 |  0 | 0 | +0.0% | -37.714 | -770.681 | u_combine.state_captured[127]_reg/SI
     final | 0 | 18 | 0 | +0.2% | 8.004 | 0.000 | u_wkey_buf.u_macro/wd_in[92]
+
+The stage then counted 554 instances that were not in the database before the
+repair, against the 18 buffers that the repair reported, and found that none of
+the 1,105 nets on them had a wire to remove::
+
+    eco: 554 new cells, 1105 nets changed, 0 wires removed
+
+The cause of both counts was not found in this run. The legalizer moved the
+same 554 cells, by 15.6 um at most. With no wire removed, the router met the
+old wires of the changed nets where the moved pins now lie, and it fell slowly
+across the whole die instead of within a few patches::
+
+    [INFO DRT-0199]   Number of violations = 1588.
+    [INFO DRT-0199]   Number of violations = 1204.
+
+In the third iteration it stopped on a scan input that had lost its access
+point beside the new cells, and the stage unrouted that net and started the
+router again from its first iteration, as written::
+
+    [ERROR DRT-1231] Pin u_out_stream.entries\[1734\]_reg/SI does not have access point
+    eco: unrouting _004580_ for u_out_stream.entries\[1734\]_reg/SI
+
+Each of these first iterations takes about 20 minutes on 14 threads at 38 GB,
+so the repaired database, its finishing, GDS and the whole sign-off did not fit
+in the time of this run. The block's sign-off figures therefore remain those of
+the first full pass.
+
+Open
+----
+
+- The repair stage has not yet finished on a routed block. The next step is to
+  find which instances it counts as new and why their nets hold no wire
+  (the 554 cells against 18 buffers), so that only the changed nets are
+  unrouted, and to unroute a net whose pin loses its access point before the
+  router starts rather than after it stops.
+- Hold on the routed database misses by 37.7 ps at SS, on scan inputs, by the
+  flow's own extraction. The 10 ps margin at global route did not cover the
+  change from the global-route estimate to the extracted wires on these paths
+  (+9.4 ps at FF at global route).
+- The clock check with extracted parasitics, the scan shift through the final
+  netlist and the whole sign-off were not run on this database.
