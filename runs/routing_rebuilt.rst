@@ -63,9 +63,53 @@ router again from its first iteration, as written::
     eco: unrouting _004580_ for u_out_stream.entries\[1734\]_reg/SI
 
 Each of these first iterations takes about 20 minutes on 14 threads at 38 GB,
-so the repaired database, its finishing, GDS and the whole sign-off did not fit
-in the time of this run. The block's sign-off figures therefore remain those of
-the first full pass.
+so the run was stopped there, and no repaired database exists.
+
+Routed database without the repair
+----------------------------------
+
+To judge the rebuilt tree with extracted parasitics, the finishing script was
+run by hand on the detailed-routed database, in a build folder of its own
+(``flow/finish.tcl`` with ``BUILD_DIR`` pointing at a folder whose ``eco.odb``
+is the routed database). This is not a build that ``make`` produces, and no
+sign-off record was written from it. The block's own checks read it as
+``make signoff`` would:
+
+.. list-table:: Own clock check with the extracted SPEF (``make check-clocks``)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` at registers and SRAMs (ps)
+     - Spread (ps)
+     - SRAM clock pins (ps)
+     - ``reg_clk`` mean against ``clk``'s (ps)
+   * - SS
+     - 372.2 to 421.2
+     - 49.0
+     - 372.2 to 400.7
+     - +7.1
+   * - TT
+     - 269.7 to 316.6
+     - 46.8
+     - 269.7 to 289.5
+     - -8.1
+   * - FF
+     - 210.7 to 263.8
+     - 53.2
+     - 210.7 to 226.3
+     - -19.5
+
+Every item passes at every corner, against 123.1 ps of spread and +36.3 ps for
+``reg_clk`` at SS in the first pass. The routed wires moved the SS figures
+little: the spread went from 43.1 to 49.0 ps and ``reg_clk`` from +4.4 to
++7.1 ps. The mean insertion at SS is 396.4 ps, against 478.9 ps before; the
+delay buffers that even out the leaf groups keep it above the 300 ps that a
+tree alone reaches on this kit. SLVT is 5.7% of 79,668 cells. The scan shift
+through all 16 chains of this database's netlist passes::
+
+    957 cycles at 5000 ps, 0 of 16 chains failed
+    SCAN SHIFT PASS
+
 
 Open
 ----
@@ -79,5 +123,5 @@ Open
   flow's own extraction. The 10 ps margin at global route did not cover the
   change from the global-route estimate to the extracted wires on these paths
   (+9.4 ps at FF at global route).
-- The clock check with extracted parasitics, the scan shift through the final
-  netlist and the whole sign-off were not run on this database.
+- The whole sign-off was not run on this database; the figures above come
+  from the block's own checks on a hand-run finish.
