@@ -252,6 +252,17 @@ an SRAM rest on its typical-only view and are estimates.
      - 1,588, then 1,204 (router), stopped by DRT-1231
      - 
 
+   * - `routing_rebuilt`_
+     - 2
+     - sign-off ``--only slack,clocks,electrical`` on the routed database
+       without the repair stage
+     - +5.7
+     - 0
+     - -24.1 (SS), -13.2 (FF)
+     - 
+     - 
+     - 24,953
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst

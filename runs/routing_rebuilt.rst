@@ -111,6 +111,42 @@ through all 16 chains of this database's netlist passes::
     SCAN SHIFT PASS
 
 
+The sign-off command then judged the same database with ``--only
+slack,clocks,electrical``, as a partial run that gives no verdict on the block.
+Setup, clock slew, clock skew, port skew and every electrical item pass, and
+hold misses at every corner in both modes:
+
+.. list-table:: Sign-off's figures, with its own extraction
+   :header-rows: 1
+
+   * - Figure
+     - First full pass (*Whole sign-off on the routed block*)
+     - Rebuilt tree, routed, without the repair stage
+   * - Setup at SS (ps)
+     - -4.5
+     - +5.7 (``u_combine`` lane, ``partial_carry`` to ``product_sticky``)
+   * - Hold at SS, TT, FF (ps)
+     - -34.3, -29.0, -25.6
+     - -24.1, -15.2, -13.2
+   * - Endpoints missing hold at SS, TT, FF
+     - 33, 29, 97
+     - 21, 52, 162
+   * - Clock slew at TT, worst pin (ps)
+     - 99.4 on 14 pins
+     - 53.2, no pin over 60
+   * - Clock skew, latency (ps)
+     - 87.8, 438
+     - 44.2, 376
+   * - Port skew at SS, ``clk`` (ps)
+     -
+     - 17.7 (at most 47.2)
+   * - Electrical (slew, capacitance, port buffers)
+     - one pin 1.2 ps over, two unbuffered scan inputs
+     - pass
+
+The hold misses at SS and TT start at ``scan_in[12]`` and end on a scan input,
+and at FF the worst ends on the score SRAM's write data.
+
 Open
 ----
 
