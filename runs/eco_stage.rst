@@ -182,3 +182,10 @@ What stays open
   tool with a segmentation fault in ``sta::CheckFanouts::check`` on this
   database, so the stage reports slew and capacitance only.
 - The repaired figures above rest on wire-load estimates for the changed nets.
+
+The stage's first run inside ``make``, on the routed database of the rebuilt
+clock tree, is recorded in *Routing of the rebuilt tree and repair on the
+routed database*. It repaired hold with 18 buffers but counted 554 new cells
+and unrouted none of the 1,105 changed nets, and its router stopped on
+DRT-1231 in its third pass, so the stage has still not finished on a routed
+block.
