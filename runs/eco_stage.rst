@@ -185,7 +185,7 @@ What stays open
 
 The stage's first run inside ``make``, on the routed database of the rebuilt
 clock tree, is recorded in *Routing of the rebuilt tree and repair on the
-routed database*. It repaired hold with 18 buffers but counted 554 new cells
-and unrouted none of the 1,105 changed nets, and its router stopped on
-DRT-1231 in its third pass, so the stage has still not finished on a routed
-block.
+routed database*. It repaired hold with 554 buffers (the resizer's message says
+18), whose 1,105 nets had already lost their wires in the repair, and its
+router stopped on DRT-1231 in its third pass, so the stage has still not
+finished on a routed block.

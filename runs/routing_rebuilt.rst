@@ -41,16 +41,19 @@ inserted 18 buffers, and the worst endpoint was a scan input::
     0 |  0 |  0 | 0 | +0.0% | -37.714 | -770.681 | u_combine.state_captured[127]_reg/SI
     final | 0 | 18 | 0 | +0.2% | 8.004 | 0.000 | u_wkey_buf.u_macro/wd_in[92]
 
-The stage then counted 554 instances that were not in the database before the
-repair, against the 18 buffers that the repair reported, and found that none of
-the 1,105 nets on them had a wire to remove::
+The stage then counted 554 new instances, and a second run of the same steps
+by hand showed that all of them are hold buffers (``hold23366`` onwards), so
+the resizer's message of 18 undercounts them. The 1,105 nets on them had
+already lost their wires in the repair (80,660 nets, 79,520 with wires), which
+is why the stage found none to remove::
 
     eco: 554 new cells, 1105 nets changed, 0 wires removed
+    NET scan_in[12] wire NULL special 0 iterms 1
+    nets with wires: 79520 of 80660
 
-The cause of both counts was not found in this run. The legalizer moved the
-same 554 cells, by 15.6 um at most. With no wire removed, the router met the
-old wires of the changed nets where the moved pins now lie, and it fell slowly
-across the whole die instead of within a few patches::
+The legalizer moved the 554 buffers by 15.6 um at most. Many sit on the scan
+inputs' paths near their first flops, where the rows are full, and the router
+fell slowly across the whole die instead of within a few patches::
 
     [INFO DRT-0199]   Number of violations = 1588.
     [INFO DRT-0199]   Number of violations = 1204.
@@ -150,11 +153,13 @@ and at FF the worst ends on the score SRAM's write data.
 Open
 ----
 
-- The repair stage has not yet finished on a routed block. The next step is to
-  find which instances it counts as new and why their nets hold no wire
-  (the 554 cells against 18 buffers), so that only the changed nets are
-  unrouted, and to unroute a net whose pin loses its access point before the
-  router starts rather than after it stops.
+- The repair stage has not yet finished on a routed block. Its 554 hold
+  buffers are too many for a patch: the 8 ps margin on top of the constraints'
+  8 ps uncertainty turns 185 missing endpoints into 447 repaired ones. The next
+  steps are a smaller margin set from the measured gap to sign-off, hold
+  buffers for the scan inputs placed at the pins rather than beside the first
+  flops, and unrouting a net whose pin loses its access point before the router
+  starts rather than after it stops.
 - Hold on the routed database misses by 37.7 ps at SS, on scan inputs, by the
   flow's own extraction. The 10 ps margin at global route did not cover the
   change from the global-route estimate to the extracted wires on these paths
