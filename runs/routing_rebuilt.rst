@@ -35,8 +35,8 @@ FF. Setup was met, and hold missed at 185 endpoints::
     eco_before: hold ff -21.8 ps
     eco_before: 185 hold endpoints, 0 slew and 0 capacitance violations
 
-With the stage's 8 ps margin, hold repair found 447 endpoints below it and
-inserted 18 buffers, and the worst endpoint was a scan input::
+With the stage's 8 ps margin, hold repair found 447 endpoints below it, and
+the worst endpoint was a scan input. Its summary counts 18 buffers::
 
     0 |  0 |  0 | 0 | +0.0% | -37.714 | -770.681 | u_combine.state_captured[127]_reg/SI
     final | 0 | 18 | 0 | +0.2% | 8.004 | 0.000 | u_wkey_buf.u_macro/wd_in[92]
