@@ -25,7 +25,8 @@ $(VIEWS_DIR)/$(DESIGN).lef: flow/views.tcl flow/setup.tcl $(BUILD_DIR)/final.odb
 	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW=lef $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_lef.log 2>&1 || { tail -20 $(LOG_DIR)/views_lef.log; exit 1; }
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: flow/views.tcl flow/setup.tcl constraints/func.sdc constraints/environment.sdc constraints/interface_func.sdc constraints/interface_shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+# a static pattern, so that make never takes an early view for a corner of its own
+$(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib): $(VIEWS_DIR)/$(DESIGN)_%.lib: flow/views.tcl flow/setup.tcl constraints/func.sdc constraints/environment.sdc constraints/interface_func.sdc constraints/interface_shift.sdc $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@mkdir -p $(@D) $(LOG_DIR)
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(LOG_DIR)/views_$*.log 2>&1 || { tail -20 $(LOG_DIR)/views_$*.log; exit 1; }
 
