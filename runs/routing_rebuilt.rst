@@ -150,6 +150,13 @@ hold misses at every corner in both modes:
 The hold misses at SS and TT start at ``scan_in[12]`` and end on a scan input,
 and at FF the worst ends on the score SRAM's write data.
 
+The flow leaves the setup of the scan inputs out of its own timing
+(``read_flow_constraints``), since the functional mode holds ``scan_en`` low.
+Sign-off times those paths in its ``shift`` mode at 5 ns, where the worst setup
+slack at SS is +2.12 ns (``scan_lockup_0`` to ``u_in_stream.skid_data[20]_reg/SI``),
+and in the functional mode through case analysis, where they are not
+selected.
+
 Open
 ----
 
