@@ -30,7 +30,15 @@ export MACRO_LIB := $(LIB_DIR)/fakeram_256x128.lib
 export TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 export CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 export MACRO_LEF := $(LEF_DIR)/fakeram_256x128.lef
-export CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# regular Vt from the repair on the routed database on, for hold paths
+# The buffers of that library are read in every stage, for the drivers of the constraints.
+rvt_libs = $(filter-out %INVBUF%,$(call libs,RVT,$(1)))
+export SS_RVT_LIBS := $(call rvt_libs,SS)
+export TT_RVT_LIBS := $(call rvt_libs,TT)
+export FF_RVT_LIBS := $(call rvt_libs,FF)
+export RVT_LEF := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+export CELL_GDS := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 YOSYS ?= yosys
@@ -51,7 +59,7 @@ place_inputs := flow/place.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BU
 cts_inputs := flow/cts.tcl flow/scan_reorder.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/place.odb
 global_route_inputs := flow/global_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/cts.odb
 detailed_route_inputs := flow/detailed_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/global_route.odb
-final_inputs := flow/finish.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/eco.odb
+final_inputs := flow/finish.tcl flow/rvt.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/eco.odb
 
 synth_settings := $(ARRAY_COLS) $(CLOCK_PERIOD) $(SYNTH_LIBS) $(DONT_USE)
 floorplan_settings := $(OUTLINE_WIDTH) $(UTILIZATION)
@@ -107,7 +115,7 @@ $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 # the SRAM has no layout in the kit and stays an empty cell
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def scripts/stream_gds.py
 	$(KLAYOUT) -zz -r scripts/stream_gds.py -rd design=$(DESIGN) -rd def_file=$< \
-		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
+		-rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(RVT_LEF) $(MACRO_LEF)" \
 		-rd cell_gds="$(CELL_GDS)" -rd allow_empty='fakeram_.*' -rd out=$@.tmp > $(LOG_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	mv $@.tmp $@

@@ -1,10 +1,13 @@
 source flow/setup.tcl
+source flow/rvt.tcl
 
 set ::clock_tree_built 1
-load_stage $build/detailed_route.odb
+read_libraries
+read_rvt_libraries {ss tt ff}
+read_db $build/detailed_route.odb
+read_rvt_cells
+set_parasitic_estimates
 set block [ord::get_db_block]
-set_layers_and_cells
-set_propagated_clock [all_clocks]
 set corners [sta::scenes]
 
 # Extraction reorders every wire and drops the router's patches, which then come back as minimum-area
@@ -104,8 +107,12 @@ proc route_changed_nets {} {
   }
 }
 
+# The port budgets are set against the registers' mean clock arrival when the constraints are read,
+# so they are read once the extracted parasitics are in, as sign-off reads them.
 define_process_corner -ext_model_index 0 X
 extract_routed before
+read_flow_constraints
+set_propagated_clock [all_clocks]
 report_slack eco_before
 
 # cells before repair
@@ -114,15 +121,235 @@ foreach inst [$block getInsts] {
   dict set cells [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# repair
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# setup by SLVT
+# The routed block keeps its pins where they are only if cells change Vt, so setup paths short of
+# 2 ps get their L cells swapped to SL and their regular-Vt cells to L, wherever the cell's outputs
+# keep the hold margin and 10 ps more.
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 2 -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        dict set candidates [get_full_name $inst] $inst
+      }
+    }
+  }
+
+  set count 0
+  dict for {name inst} $candidates {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [get_property $inst ref_name] -> base from]} {
+      continue
+    }
+    set fast [get_lib_cells -quiet */${base}_ASAP7_75t_[expr {$from eq "L" ? "SL" : "L"}]]
+    if {![llength $fast]} {
+      continue
+    }
+    set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $inst -filter "direction == output"] {
+      get_property $pin slack_min
+    }]]
+    if {$hold >= $hold_margin + 10} {
+      replace_cell $inst [lindex $fast 0]
+      incr count
+    }
+  }
+  puts "eco: setup round $round, $count of [dict size $candidates] cells on long paths swapped to a faster Vt"
+  if {!$count} {
+    break
+  }
+}
+report_slack eco_setup_swap
+
+# hold by regular Vt first
+# A cell of another Vt has the same pins, so its wires stay. Each round slows every cell on a path
+# short of the margin whose outputs keep 60 ps of setup slack, and a swap that still costs the block
+# setup is taken back.
+set swapped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set inst [get_cells -of_objects $pin]
+          dict set candidates [get_full_name $inst] $inst
+        }
+      }
+    }
+  }
+
+  set count 0
+  dict for {name inst} $candidates {
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} [get_property $inst ref_name] -> base]} {
+      continue
+    }
+    set slow [get_lib_cells -quiet */${base}_ASAP7_75t_R]
+    if {![llength $slow]} {
+      continue
+    }
+    set setup [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $inst -filter "direction == output"] {
+      get_property $pin slack_max
+    }]]
+    if {$setup >= 60} {
+      dict set swapped $name [get_property $inst ref_name]
+      replace_cell $inst [lindex $slow 0]
+      incr count
+    }
+  }
+  puts "eco: hold round $round, $count of [dict size $candidates] cells on short paths swapped to regular Vt"
+  if {!$count} {
+    break
+  }
+}
+
+while {[set worst [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack] 0]] ne ""
+       && [get_property $worst slack] < 0} {
+  set names {}
+  foreach point [get_property $worst points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port]} {
+      lappend names [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set reverted 0
+  foreach name $names {
+    if {[dict exists $swapped $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+      dict unset swapped $name
+      incr reverted
+    }
+  }
+  if {!$reverted} {
+    break
+  }
+}
+puts "eco: [dict size $swapped] cells swapped to regular Vt"
+report_slack eco_vt_swap
+
+# hold by clock skew, again by Vt swap
+# Where the data path alone cannot be slowed enough, a clock buffer that only the capturing register's
+# branch uses is swapped to SLVT, so that the register is clocked earlier, and one that only the
+# launching register's branch uses is swapped to regular Vt. A swap stays only if it shortens the hold
+# shortfall of the whole block by 0.5 ps or more and costs no setup. The root buffers at the clock
+# ports are left alone, since they move every register and the port budgets with them.
+proc hold_shortfall {} {
+  global corners hold_margin
+  set total 0.0
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                    -group_path_count 10000 -endpoint_path_count 1] {
+      set total [expr {$total + $hold_margin - [get_property $path slack]}]
+    }
+  }
+  return $total
+}
+
+proc worst_setup {} {
+  get_property [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack] 0] slack
+}
+
+# clock buffers and gates from a register's clock pin back to, not including, the root buffer
+proc clock_cells {pin} {
+  set cells {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {![llength $driver]} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    lappend cells [get_full_name $inst]
+    set input [expr {[string match ICG* [get_property $inst ref_name]] ? "CLK" : "A"}]
+    set pin [get_pins -quiet [get_full_name $inst]/$input]
+    if {![llength $pin]} {
+      break
+    }
+  }
+  return [lrange $cells 0 end-1]
+}
+
+proc swap_vt {name vt} {
+  set inst [get_cells $name]
+  set old [get_property $inst ref_name]
+  if {[string match ICG* $old] || ![regexp {^(.*)_ASAP7_75t_(L|SL|R)$} $old -> base from] || $from eq $vt} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_$vt]
+  if {![llength $cell]} {
+    return ""
+  }
+  replace_cell $inst [lindex $cell 0]
+  return $old
+}
+
+set setup_floor [expr {min(0.0, [worst_setup])}]
+set shortfall [hold_shortfall]
+
+# Path objects do not survive a change of the netlist, so the clock cells of every short path are
+# listed before the first swap.
+set trials {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set capture [clock_cells [get_property $path endpoint_clock_pin]]
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    set launch [expr {[get_property $start is_port] ? {} : [clock_cells $start]}]
+    foreach name $capture {
+      if {$name ni $launch} {
+        dict set trials $name SL
+      }
+    }
+    foreach name $launch {
+      if {$name ni $capture && ![dict exists $trials $name]} {
+        dict set trials $name R
+      }
+    }
+  }
+}
+
+set clock_swaps 0
+dict for {name vt} $trials {
+  if {$shortfall == 0} {
+    break
+  }
+  set old [swap_vt $name $vt]
+  if {$old eq ""} {
+    continue
+  }
+  set trial [hold_shortfall]
+  if {$trial <= $shortfall - 0.5 && [worst_setup] >= $setup_floor} {
+    puts [format "eco: clock cell %s from %s to %s, hold shortfall %.1f to %.1f ps" \
+      $name $old [get_property [get_cells $name] ref_name] $shortfall $trial]
+    set shortfall $trial
+    incr clock_swaps
+  } else {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+  }
+}
+puts "eco: $clock_swaps clock cells swapped"
+report_slack eco_clock_swap
+
+# slew, setup and hold still missing
+# These add or resize cells, whose wires are then routed again, so each runs only on outright misses.
 # Rebuffering reads the global routes, which the routed database holds only in part (RSZ-0074), and
 # cloning or pin swaps rewire nets, so setup is repaired by Vt swap and sizing only.
+set_layers_and_cells
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 \
-  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
-repair_timing -hold -hold_margin $hold_margin
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+  repair_design
+}
+if {[worst_setup] < 0} {
+  repair_timing -setup -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+}
+if {[sta::endpoint_violation_count min]} {
+  repair_timing -hold -hold_margin 0
+}
 
 # only new cells and cells with other pins move
 # A Vt swap keeps the pins where they were, so such a cell stays locked with its wires.
@@ -137,6 +364,16 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+# New cells keep two sites from their neighbours, whose pins would otherwise lose their access points.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells [$inst getName]]} {
+    lappend new_cells [get_cells [$inst getName]]
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances $new_cells -left 2 -right 2
 }
 detailed_placement
 check_placement -verbose
@@ -175,7 +412,10 @@ dict for {name net} $changed {
 puts "eco: $added new cells, [dict size $changed] nets changed, $unrouted wires removed"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
-route_changed_nets
+# The router passes over the whole die however few nets changed, so it runs only for changed nets.
+if {[dict size $changed]} {
+  route_changed_nets
+}
 
 # diodes or jumpers, then the nets they touch are routed again
 if {[check_antennas -report_file $reports/eco_antenna.rpt]} {

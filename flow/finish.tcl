@@ -1,9 +1,11 @@
 source flow/setup.tcl
+source flow/rvt.tcl
 
 set ::clock_tree_built 1
-load_stage $build/eco.odb
+read_libraries
+read_rvt_libraries {ss tt ff}
+read_db $build/eco.odb
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
 # the netlist for simulation leaves out the fill
 write_verilog $build/final.v
@@ -25,6 +27,8 @@ write_spef $build/final.spef
 foreach corner {ss tt ff} {
   read_spef -corner $corner $build/final.spef
 }
+read_flow_constraints
+set_propagated_clock [all_clocks]
 check_constrained final
 report_stage final
 file rename -force $build/final.odb.tmp $build/final.odb

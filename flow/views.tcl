@@ -122,7 +122,7 @@ switch $view {
   ss - ff {
     # one corner a session, or every view gets the slow corner's clock-to-output
     define_corners $view
-    foreach lib $::env([string toupper $view]_LIBS) {
+    foreach lib [concat $::env([string toupper $view]_LIBS) $::env([string toupper $view]_RVT_LIBS)] {
       read_liberty -corner $view $lib
     }
     read_liberty -corner $view $::env(MACRO_LIB)

@@ -16,7 +16,7 @@ proc result {ok text} {
 # one corner a session, as sign-off reads them
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "ss"}]
 define_corners $corner
-foreach lib $::env([string toupper $corner]_LIBS) {
+foreach lib [concat $::env([string toupper $corner]_LIBS) $::env([string toupper $corner]_RVT_LIBS)] {
   read_liberty $lib
 }
 read_liberty $::env(MACRO_LIB)

@@ -8,7 +8,7 @@ set ports_file $compare/ports_$corner.txt
 switch $::env(SIDE) {
   block {
     define_corners $corner
-    foreach lib $::env([string toupper $corner]_LIBS) {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env([string toupper $corner]_RVT_LIBS)] {
       read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $::env(MACRO_LIB)
@@ -26,7 +26,7 @@ switch $::env(SIDE) {
   margins {
     # worst slack at each group of ports under the block's own constraints of one mode
     define_corners $corner
-    foreach lib $::env([string toupper $corner]_LIBS) {
+    foreach lib [concat $::env([string toupper $corner]_LIBS) $::env([string toupper $corner]_RVT_LIBS)] {
       read_liberty -corner $corner $lib
     }
     read_liberty -corner $corner $::env(MACRO_LIB)
