@@ -32,8 +32,9 @@ export CELL_LEFS := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7s
 export MACRO_LEF := $(LEF_DIR)/fakeram_256x128.lef
 
 # regular Vt from the repair on the routed database on, for hold paths
-# The buffers of that library are read in every stage, for the drivers of the constraints.
-rvt_libs = $(filter-out %INVBUF%,$(call libs,RVT,$(1)))
+# The buffers of that library are read in every stage, for the drivers of the constraints. Sign-off
+# reads the 2021 simple cells at FF, so the later file of that corner is left out.
+rvt_libs = $(filter-out $(LIB_DIR)/asap7sc7p5t_INVBUF_% %_250407.lib.gz,$(call libs,RVT,$(1)))
 export SS_RVT_LIBS := $(call rvt_libs,SS)
 export TT_RVT_LIBS := $(call rvt_libs,TT)
 export FF_RVT_LIBS := $(call rvt_libs,FF)

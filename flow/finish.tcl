@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 write_verilog $build/final.v
 
 # fill without decap, whose metal can break spacing to routed wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement [concat {*}[lmap vt {L SL R} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 global_connect
 check_placement -verbose
 
