@@ -166,8 +166,8 @@ report_slack eco_setup_swap
 
 # hold by regular Vt first
 # A cell of another Vt has the same pins, so its wires stay. Each round slows every cell on a path
-# short of the margin whose outputs keep 60 ps of setup slack, and a swap that still costs the block
-# setup is taken back.
+# short of the margin whose outputs keep 30 ps of setup slack. A swap that still costs the block setup,
+# or whose slower output breaks a slew limit, is taken back.
 set swapped {}
 for {set round 1} {$round <= 4} {incr round} {
   set candidates {}
@@ -196,7 +196,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set setup [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $inst -filter "direction == output"] {
       get_property $pin slack_max
     }]]
-    if {$setup >= 60} {
+    if {$setup >= 30} {
       dict set swapped $name [get_property $inst ref_name]
       replace_cell $inst [lindex $slow 0]
       incr count
@@ -229,6 +229,38 @@ while {[set worst [lindex [find_timing_paths -path_delay max -scenes ss -sort_by
     break
   }
 }
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  return $pins
+}
+
+while {[llength [set pins [slew_violations]]]} {
+  set reverted 0
+  foreach pin $pins {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] \
+                  -filter "direction == output"]
+    if {![llength $driver]} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[dict exists $swapped $name]} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+      dict unset swapped $name
+      incr reverted
+    }
+  }
+  if {!$reverted} {
+    break
+  }
+}
 puts "eco: [dict size $swapped] cells swapped to regular Vt"
 report_slack eco_vt_swap
 
@@ -236,7 +268,8 @@ report_slack eco_vt_swap
 # Where the data path alone cannot be slowed enough, a clock buffer that only the capturing register's
 # branch uses is swapped to SLVT, so that the register is clocked earlier, and one that only the
 # launching register's branch uses is swapped to regular Vt. A swap stays only if it shortens the hold
-# shortfall of the whole block by 0.5 ps or more and costs no setup. The root buffers at the clock
+# shortfall of the whole block by 0.5 ps or more and costs no setup. In the shortfall a negative slack
+# counts eleven times, so that outright misses are mended first. The root buffers at the clock
 # ports are left alone, since they move every register and the port budgets with them.
 proc hold_shortfall {} {
   global corners hold_margin
@@ -244,7 +277,8 @@ proc hold_shortfall {} {
   foreach corner $corners {
     foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
                     -group_path_count 10000 -endpoint_path_count 1] {
-      set total [expr {$total + $hold_margin - [get_property $path slack]}]
+      set slack [get_property $path slack]
+      set total [expr {$total + $hold_margin - $slack + 10 * max(0.0, -$slack)}]
     }
   }
   return $total

@@ -263,6 +263,25 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 24,953
 
+   * - `eco_vt_swap`_
+     - 2
+     - repair on the routed database by Vt swap, no wire changed
+     - +5.7 (extracted, flow)
+     - 
+     - +6.2 (SS), +3.8 (FF), extracted, flow
+     - 
+     - 0 (router, unchanged)
+     - 24,953
+   * - `eco_vt_swap`_
+     - 2
+     - sign-off ``--only slack,clocks,electrical`` after that repair
+     - +5.7
+     - 0
+     - +6.2 (SS), +3.5 (FF)
+     - 
+     - 
+     - 24,953
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
@@ -278,3 +297,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _signoff_routed: signoff_routed.rst
 .. _clock_tree_rebuilt: clock_tree_rebuilt.rst
 .. _routing_rebuilt: routing_rebuilt.rst
+.. _eco_vt_swap: eco_vt_swap.rst
