@@ -123,6 +123,48 @@ foreach inst [$block getInsts] {
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
+proc slew_violations {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend pins [string map {[ \\[ ] \\]} [lindex $line 0]]
+    }
+  }
+  return $pins
+}
+
+proc driver_of {pin} {
+  set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $pin]] \
+                -filter "direction == output"]
+  if {![llength $driver]} {
+    return ""
+  }
+  return [get_full_name [get_cells -of_objects $driver]]
+}
+
+# slew by a faster Vt
+# A net that the router made too slow for its driver gets the driver's faster twin, which keeps the pins.
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach name [lsort -unique [lmap pin [slew_violations] {driver_of $pin}]] {
+    if {$name eq ""} {
+      continue
+    }
+    set inst [get_cells $name]
+    if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [get_property $inst ref_name] -> base from]} {
+      replace_cell $inst [lindex [get_lib_cells */${base}_ASAP7_75t_[expr {$from eq "L" ? "SL" : "L"}]] 0]
+      incr count
+    }
+  }
+  puts "eco: slew round $round, $count drivers swapped to a faster Vt"
+  if {!$count} {
+    break
+  }
+}
+
 # setup by SLVT
 # The routed block keeps its pins where they are only if cells change Vt, so setup paths short of
 # 2 ps get their L cells swapped to SL and their regular-Vt cells to L, wherever the cell's outputs
@@ -229,28 +271,10 @@ while {[set worst [lindex [find_timing_paths -path_delay max -scenes ss -sort_by
     break
   }
 }
-proc slew_violations {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[string match "*VIOLATED*" $line]} {
-      lappend pins [lindex $line 0]
-    }
-  }
-  return $pins
-}
-
 while {[llength [set pins [slew_violations]]]} {
   set reverted 0
   foreach pin $pins {
-    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $pin]] \
-                  -filter "direction == output"]
-    if {![llength $driver]} {
-      continue
-    }
-    set name [get_full_name [get_cells -of_objects $driver]]
+    set name [driver_of $pin]
     if {[dict exists $swapped $name]} {
       replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
       dict unset swapped $name
