@@ -7,7 +7,7 @@ BENCH_RUNS := test=workload test=stalls,seed=1 test=stalls,seed=2 test=stalls,se
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
 	--top-module semeru_ssm_tb -j 4
 
-.PHONY: bench bench-icarus-reset bench-negative cases
+.PHONY: bench bench-icarus-reset bench-negative bench-wrap bench-wrap-bad cases
 .PRECIOUS: $(BENCH_DIR)/cols%/Vsemeru_ssm_tb
 
 $(BENCH_DIR)/default/Vsemeru_ssm_tb: $(BENCH_TB) $(BENCH_RTL) tb/bench.mk
@@ -89,6 +89,22 @@ bench-negative: $(BENCH_TB) $(BENCH_RTL)
 		fi; \
 	done; \
 	[ $$failed -eq 0 ]
+
+# CHUNKS wraps after 65,536 chunks, about four hours of simulation, so this run stays out of CI
+WRAP_LOG := $(BENCH_DIR)/default/logs/test_wrap.log
+
+bench-wrap: $(BENCH_DIR)/default/Vsemeru_ssm_tb
+	@mkdir -p $(@D) $(dir $(WRAP_LOG))
+	$(BENCH_DIR)/default/Vsemeru_ssm_tb +test=wrap +period_ns=$(BENCH_PERIOD) 2>&1 | grep -v '^chunk ends' > $(WRAP_LOG)
+	@grep -e '^statistics' -e '^run ' $(WRAP_LOG)
+	@test "$$(grep -v '^- ' $(WRAP_LOG) | grep -v '^\s*$$' | tail -1)" = "BENCH PASS"
+
+# two passes leave CHUNKS at 2, which the wrap run must reject
+bench-wrap-bad: $(BENCH_DIR)/default/Vsemeru_ssm_tb
+	@mkdir -p $(dir $(WRAP_LOG))
+	$(BENCH_DIR)/default/Vsemeru_ssm_tb +test=wrap +passes=2 +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/default/logs/test_wrap_bad.log 2>&1 || true
+	@grep 'BENCH FAIL CHUNKS 2, expected 1' $(BENCH_DIR)/default/logs/test_wrap_bad.log \
+		|| { echo "the wrap run did not reject two passes"; exit 1; }
 
 cases:
 	python3 tests/gen_cases.py

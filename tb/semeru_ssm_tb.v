@@ -153,6 +153,9 @@ module semeru_ssm_tb;
     reg  [31:0]  jump_start;
     reg  [31:0]  jump_end;
     reg  [139:0] expected_word;
+    reg  [31:0]  repeat_begin;
+    reg  [31:0]  repeat_end;
+    reg  [31:0]  repeat_left;
     reg          interval_valid;
     reg  [31:0]  last_chunk_cycle;
     reg  [31:0]  chunk_outputs;
@@ -294,7 +297,13 @@ module semeru_ssm_tb;
                     chunk_output_full[chunk_outputs[1:0]] <= expected_word[132:128] == 5'd31;
                     chunk_outputs <= chunk_outputs + 1;
                 end
-                expect_index <= expect_index + 1;
+                if (repeat_left != 0 && expect_index + 1 == repeat_end) begin
+                    expect_index <= repeat_begin;
+                    repeat_left <= repeat_left - 1;
+                end
+                else begin
+                    expect_index <= expect_index + 1;
+                end
             end
 
             if (x_check && ^{s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready, s_axil_bvalid,
@@ -1207,6 +1216,39 @@ module semeru_ssm_tb;
         end
     endtask
 
+    integer     loop_pointer;
+    reg [31:0]  loop_left;
+    reg [31:0]  passes;
+
+    // Commands between a loop start and its end are sent again on every pass, and the output monitor
+    // expects the loop's beats once a pass. +passes=N replaces the case file's count.
+    task automatic loop_start(input [159:0] command);
+        begin
+            passes = command[31:0];
+            if ($value$plusargs("passes=%d", passes))
+                $display("%0d passes instead of %0d", passes, command[31:0]);
+            if (passes == 0)
+                fail("case file: a loop of no passes");
+            if (expect_index > command[63:32])
+                fail("case file: loop beats expected before the loop starts");
+            loop_pointer = pointer;
+            loop_left = passes - 1;
+            repeat_begin = command[63:32];
+            repeat_end = command[95:64];
+            repeat_left = passes - 1;
+            watchdog_limit = watchdog_limit + (passes - 1) * command[127:96];
+        end
+    endtask
+
+    task automatic loop_next;
+        begin
+            if (loop_left != 0) begin
+                loop_left = loop_left - 1;
+                pointer = loop_pointer;
+            end
+        end
+    endtask
+
     // command interpreter
     reg [159:0] command;
     reg [31:0]  read_data;
@@ -1232,6 +1274,11 @@ module semeru_ssm_tb;
         jump_start = 0;
         jump_end = 0;
         interval_valid = 1'b0;
+        repeat_begin = 0;
+        repeat_end = 0;
+        repeat_left = 0;
+        loop_pointer = 0;
+        loop_left = 0;
         last_chunk_cycle = 0;
         chunk_outputs = 0;
         worst_interval = 0;
@@ -1348,7 +1395,11 @@ module semeru_ssm_tb;
                 end
                 OP_WAIT_IDLE: wait_idle;
                 OP_WAIT: begin
-                    if (command[128])
+                    if (command[129])
+                        loop_start(command);
+                    else if (command[130])
+                        loop_next;
+                    else if (command[128])
                         wait_chunks(command[31:0]);
                     else
                         repeat (command[31:0]) @(negedge clk);

@@ -48,6 +48,9 @@ MAPPED = {
 # worst cycles of one chunk at two columns, for the watchdog
 CHUNK_BUDGET = 24000
 
+# CHUNKS is 16 bits wide
+CHUNKS_WRAP = 1 << 16
+
 USER_SEQUENCE_START = 0b1100
 USER_CHUNK_START = 0b0100
 
@@ -128,6 +131,15 @@ class Case:
     def wait(self, cycles):
         self.waits += cycles
         self.add(OP_WAIT, 0, cycles)
+
+    # the commands between loop_start and loop_end are sent `passes` times and must give the same beats each time
+    def loop_start(self, passes):
+        self.loop = (self.add(OP_WAIT, 2), passes, self.produced())
+
+    def loop_end(self):
+        index, passes, begin = self.loop
+        self.commands[index][2] = passes | (begin << 32) | (self.produced() << 64) | (CHUNK_BUDGET << 96)
+        self.add(OP_WAIT, 4)
 
     def hold_output(self, hold):
         self.add(OP_HOLD, 1 if hold else 0)
@@ -317,6 +329,20 @@ def decay_beat(rng):
 
 def random_data(rng):
     return int.from_bytes(rng.bytes(16), "little")
+
+
+def chunk_wrap():
+    """One-chunk sequences until CHUNKS has wrapped once, 65,537 chunks, about 1.4 x 10^9 cycles."""
+    rng = np.random.default_rng(211)
+    case = Case("wrap")
+    head = typical_head(rng, 32)
+    case.set_registers(head.length, head.shifts)
+    case.loop_start(CHUNKS_WRAP + 1)
+    case.send(model.input_beats(head))
+    case.loop_end()
+    case.wait_idle()
+    case.stats(chunks=1, handoff_valid=False)
+    case.finish()
 
 
 def workload():
@@ -802,6 +828,7 @@ def main():
     register_reset()
     tags()
     unknown_outputs()
+    chunk_wrap()
 
 
 if __name__ == "__main__":
