@@ -189,3 +189,9 @@ routed database*. It repaired hold with 554 buffers (the resizer's message says
 18), whose 1,105 nets had already lost their wires in the repair, and its
 router stopped on DRT-1231 in its third pass, so the stage has still not
 finished on a routed block.
+
+From commit c67615a the stage repairs by changing the threshold voltage of
+placed cells first and adds buffers only for what that leaves, so that on the
+routed block it writes ``eco.odb`` without routing (*Hold repair by Vt swap on
+the routed database*). The buffered repair described here remains as its
+fallback, and its routing stays as slow as recorded above.
