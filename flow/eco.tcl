@@ -396,17 +396,22 @@ report_slack eco_clock_swap
 # These add or resize cells, whose wires are then routed again, so each runs only on outright misses.
 # Rebuffering reads the global routes, which the routed database holds only in part (RSZ-0074), and
 # cloning or pin swaps rewire nets, so setup is repaired by Vt swap and sizing only.
+# With ECO_ADD_CELLS at 0 they are left to sign-off instead, because the router then passes over the
+# whole die (about three hours on 12 threads here) for a handful of nets.
+report_check_types -max_slew -max_capacitance -violators
 set_layers_and_cells
 global_route -start_incremental
-if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
-  repair_design
-}
-if {[worst_setup] < 0} {
-  repair_timing -setup -repair_tns 100 \
-    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-}
-if {[sta::endpoint_violation_count min]} {
-  repair_timing -hold -hold_margin 0
+if {$::env(ECO_ADD_CELLS)} {
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design
+  }
+  if {[worst_setup] < 0} {
+    repair_timing -setup -repair_tns 100 \
+      -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  }
+  if {[sta::endpoint_violation_count min]} {
+    repair_timing -hold -hold_margin 0
+  }
 }
 
 # only new cells and cells with other pins move
