@@ -47,6 +47,40 @@ proc toward_port {net name} {
   return NULL
 }
 
+# the first pin of the buffers that serve a port alone
+# A repair buffer between the last flop and the port can drive functional loads as well, and moving
+# its input would hand those loads to another flop, so the chain's end is cut behind the last such buffer.
+proc port_only_input {name} {
+  global block
+  set bterm [$block findBTerm $name]
+  set load $bterm
+  set net [$bterm getNet]
+  while {[llength [input_loads $net]] + [llength [$net getBTerms]] == 1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+      break
+    }
+    set load [[$driver getInst] findITerm A]
+    set net [$load getNet]
+  }
+  return $load
+}
+
+# every functional input keeps its net
+set functional {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI" && [$iterm getNet] ne "NULL"} {
+      lappend functional [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+}
+
 set chain_report [open $reports/scan_chains.txt w]
 set moved 0
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -89,6 +123,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
       set previous [[$inst findITerm QN] getNet]
     }
   }
+  set tail [port_only_input "scan_out\[$chain\]"]
   if {[$tail getNet] ne $previous} {
     $tail disconnect
     $tail connect $previous
@@ -117,3 +152,37 @@ while {$found} {
   }
 }
 puts "scan chains reordered by clock leaf: $moved scan inputs moved, $removed buffers removed"
+
+# a buffer whose output reaches nothing but a scan output
+proc serves_scan_out {inst} {
+  if {![is_buffer $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach iterm [input_loads $net] {
+    if {![serves_scan_out [$iterm getInst]]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$net getBTerms]] + [llength [input_loads $net]] > 0}]
+}
+
+set rewired 0
+foreach {name pin net} $functional {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [serves_scan_out $inst]} {
+    continue
+  }
+  if {[[$inst findITerm $pin] getNet] eq "NULL" || [[[$inst findITerm $pin] getNet] getName] ne $net} {
+    puts "scan reorder moved $name/$pin off $net"
+    incr rewired
+  }
+}
+if {$rewired} {
+  error "scan reorder moved $rewired functional inputs to other nets"
+}
