@@ -282,6 +282,43 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 24,953
 
+   * - `signoff_candidate`_
+     - 2
+     - global route with repair, on a new machine from an empty build
+     - -1.6 (reset path)
+     - -3.6
+     - +10.0 (estimate)
+     - 0
+     - 
+     - 25,082
+   * - `signoff_candidate`_
+     - 2
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 25,082
+   * - `signoff_candidate`_
+     - 2
+     - repair on the routed database by Vt swap, no wire changed
+     - +7.1 (extracted, flow)
+     - 
+     - +5.2 (SS), +5.1 (FF), extracted, flow
+     - 
+     - 0 (router, unchanged)
+     - 25,082
+   * - `signoff_candidate`_
+     - 2
+     - whole sign-off, SIGNOFF FAIL on function (scan reorder)
+     - +7.1
+     - 0
+     - +5.5 (SS), +5.1 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,902
+
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
@@ -298,3 +335,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _clock_tree_rebuilt: clock_tree_rebuilt.rst
 .. _routing_rebuilt: routing_rebuilt.rst
 .. _eco_vt_swap: eco_vt_swap.rst
+.. _signoff_candidate: signoff_candidate.rst
