@@ -10,7 +10,10 @@ specification* and *Semeru-SSM ports and registers*. These notes give what the
 top level sees at the block's edge and what it must provide.
 
 Figures marked *run 2* come from signoff run 2 of the first full pass, the
-second run of *Whole sign-off on the routed block* in the run records. Figures
+second run of *Whole sign-off on the routed block* in the run records. The
+current flow's first release candidate (*Sign-off of the first release
+candidate*) is not handed off, because its netlist differs from the RTL, so
+these notes keep the first pass's figures until a release is cut. Figures
 marked *views* come from the hand-off views written from that run's database
 and SPEF (``make views``), and their comparison with the block (``make
 views-compare``). The block is not signed off, so these figures describe a
@@ -61,6 +64,12 @@ beyond the block would be optimistic by that much, so the ``_min`` models carry
 each output's earliest arrival and must be read for min analysis.
 
 VDD and VSS appear in the Liberty models as pins without arcs.
+
+The repair on the routed database changes the threshold voltage of placed
+cells, so the netlist and the GDS contain cells of the kit's R (regular-Vt)
+library beside its L and SL cells. The top must read the R library's Liberty,
+LEF and GDS as well when it reads the netlist or streams the block. The
+pins and wires of an R cell are those of its L twin.
 
 
 Outline and abutment
