@@ -159,6 +159,9 @@ proc serves_scan_out {inst} {
     return 0
   }
   set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
   foreach bterm [$net getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
       return 0
