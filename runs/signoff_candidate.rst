@@ -121,8 +121,29 @@ stopped the stage::
 
 With the new step it passed, and the fan-in of
 ``u_prefix.g_lane[0].argument[11]_reg`` kept every driver of the placed
-netlist. That the two buffers account for all 34 registers is not proved. The clock tree and every later stage must be rebuilt, which
-this session did not do.
+netlist.
+
+The clock tree stage was then run again with ``make cts THREADS=14
+CPUS=0-13`` on the candidate's placed database. With commit 9bd123c it stopped
+in the new check on a buffer with no output net::
+
+    Error: cts.tcl, 316 invalid command name "NULL"
+
+From commit 64cd9e9 the check passes over such buffers, and the stage finished
+in 43 minutes with the same tree as the candidate (``clk`` 431.1 to 486.2 ps
+at the registers before repair, 2,734 hold buffers) and without a moved
+functional input. Sign-off's equivalence check on that database (``signoff run
+--only equiv -D stage=cts``) proved it equal to the synthesized netlist, with
+``scan_en`` at 0::
+
+    outputs pass 180 of 180 outputs proved equal to the synthesised netlist
+    registers pass 13264 of 13264 registers' next states proved equal to the synthesised netlist
+    clocks pass 13264 of 13264 registers' clocks and edges proved equal to the synthesised netlist
+    macros pass 1251 of 1251 macro inputs proved equal to the synthesised netlist
+
+Its only failing item was the pending row on equivalence, which had nothing
+left to cover at that stage. Global routing, detailed routing, the repair on
+the routed database and sign-off of the corrected flow have not been run. The clock tree and every later stage must be rebuilt.
 
 Other misses
 ------------
