@@ -29,7 +29,7 @@ case with two passes, which leave ``CHUNKS`` at 2, and the run stops with::
 
     BENCH FAIL CHUNKS 2, expected 1 (run wrap, cycle 43563, 41080000)
 
-The run takes five hours and a quarter on this machine, so it stays out of CI
+The run took 5 h 12 min on this machine, so it stays out of CI
 and of the sign-off bench, whose runs are limited to 40 seconds in all.
 
 .. list-table::

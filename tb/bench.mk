@@ -90,7 +90,7 @@ bench-negative: $(BENCH_TB) $(BENCH_RTL)
 	done; \
 	[ $$failed -eq 0 ]
 
-# CHUNKS wraps after 65,536 chunks, about four hours of simulation, so this run stays out of CI
+# CHUNKS wraps after 65,536 chunks, about five hours of simulation, so this run stays out of CI
 WRAP_LOG := $(BENCH_DIR)/default/logs/test_wrap.log
 
 bench-wrap: $(BENCH_DIR)/default/Vsemeru_ssm_tb
