@@ -5,10 +5,155 @@ load_stage $build/cts.odb
 set block [ord::get_db_block]
 set_layers_and_cells
 set_propagated_clock [all_clocks]
+set dbu [$block getDbUnitsPerMicron]
 
-# M2 and M3 carry the pin access of every cell, so their share is cut to move trunks onto M4 and above
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
+# Clock sinks' slew at TT, from the global-route estimate
+# Sign-off allows 60 ps on every clock pin at TT. The estimate ran about 10% above extraction on the
+# slowest sink of the first release candidate (75.6 against 67.7 ps), so 55 ps here leaves room.
+set clock_sink_slew_limit 55.0
+
+proc tt_slew {iterm} {
+  sta::redirect_string_begin
+  report_slews -corner tt [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+    error "no slew for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $text"
+  }
+  return [expr {max($rise, $fall)}]
+}
+
+proc clock_sinks {} {
+  set sinks {}
+  foreach clock {clk reg_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      lappend sinks [sta::sta_to_db_pin $pin]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sinks [$inst findITerm clk]
+    }
+  }
+  return $sinks
+}
+
+proc report_clock_sink_slew {name} {
+  global reports clock_sink_slew_limit
+  set worst 0.0
+  set over {}
+  foreach iterm [clock_sinks] {
+    set slew [tt_slew $iterm]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {$slew > $clock_sink_slew_limit} {
+      lappend over [format "%s/%s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+    }
+  }
+  set report [open $reports/${name}_clock_slew.txt w]
+  puts $report [format "clock sinks at TT: worst %.1f ps at %s, %d over %.0f ps" $worst $worst_pin \
+    [llength $over] $clock_sink_slew_limit]
+  puts $report [join $over \n]
+  close $report
+  puts [format "%s: clock sink slew at TT worst %.1f ps at %s, %d over %.0f ps" $name $worst $worst_pin \
+    [llength $over] $clock_sink_slew_limit]
+}
+
+# Clock leaves whose wire slows a sink past the limit get a second driver
+# The slowest sink of the first release candidate (67.7 ps at TT) hung on a leaf of five registers spread
+# over 74 by 67 um. The leaf's sinks are parted in two groups by position (two-means, from the two sinks
+# farthest apart); the driver moves to the centre of the group nearer to it and a copy of the driver, fed
+# from the same net, takes the other group at its centre. The depth of the tree stays the same and only
+# the leaf wires are shortened.
+proc two_groups {entries} {
+  set best -1
+  foreach a $entries {
+    foreach b $entries {
+      set d [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+      if {$d > $best} {
+        set best $d
+        set centres [list [lrange $a 1 2] [lrange $b 1 2]]
+      }
+    }
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set groups {{} {}}
+    foreach entry $entries {
+      lassign $entry iterm x y
+      set distances [lmap centre $centres {
+        expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}
+      }]
+      set k [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+      lset groups $k [concat [lindex $groups $k] [list $entry]]
+    }
+    set centres [lmap group $groups {
+      if {![llength $group]} {
+        error "two_groups: an empty group"
+      }
+      list [expr {int([tcl::mathop::+ {*}[lmap e $group {lindex $e 1}]] / [llength $group])}] \
+        [expr {int([tcl::mathop::+ {*}[lmap e $group {lindex $e 2}]] / [llength $group])}]
+    }]
+  }
+  return [list $groups $centres]
+}
+
+proc split_slow_clock_leaves {round} {
+  global clock_sink_slew_limit dbu
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach iterm [clock_sinks] {
+    if {[tt_slew $iterm] > $clock_sink_slew_limit} {
+      dict set leaves [[$iterm getNet] getName] 1
+    }
+  }
+  set index 0
+  foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "NULL" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts "clock leaf $name: not split ([llength $sinks] sinks, driver\
+        [expr {$driver eq "NULL" ? "none" : [[$driver getMaster] getName]}])"
+      continue
+    }
+    lassign [two_groups $sinks] groups centres
+    lassign [$driver getLocation] x0 y0
+    set distances [lmap centre $centres {
+      expr {abs($x0 - [lindex $centre 0]) + abs($y0 - [lindex $centre 1])}
+    }]
+    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    set far [expr {1 - $near}]
+    $driver setLocation {*}[lindex $centres $near]
+    set clone [odb::dbInst_create $block [$driver getMaster] clock_leaf_split_${round}_$index]
+    set output [odb::dbNet_create $block clock_leaf_split_net_${round}_$index]
+    $output setSigType CLOCK
+    [$clone findITerm A] connect [[$driver findITerm A] getNet]
+    [$clone findITerm Y] connect $output
+    foreach entry [lindex $groups $far] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $clone setLocation {*}[lindex $centres $far]
+    $clone setPlacementStatus PLACED
+    puts [format "clock leaf %s: %d sinks kept at (%.1f, %.1f), %d to %s at (%.1f, %.1f)" $name \
+      [llength [lindex $groups $near]] [expr {[lindex $centres $near 0] / double($dbu)}] \
+      [expr {[lindex $centres $near 1] / double($dbu)}] [llength [lindex $groups $far]] [$clone getName] \
+      [expr {[lindex $centres $far 0] / double($dbu)}] [expr {[lindex $centres $far 1] / double($dbu)}]]
+    incr index
+  }
+  puts "clock leaves split in round $round: $index"
+  return $index
+}
 
 global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
 
@@ -16,7 +161,29 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 # Hold keeps 10 ps in hand, which the routed database's own repair then trims against extracted parasitics.
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
+
+# The estimate is read from routed wires, so each round of leaf splits is routed before the next is judged.
+for {set round 0} {$round < 3} {incr round} {
+  global_route -start_incremental
+  set split [split_slow_clock_leaves $round]
+  if {$split} {
+    detailed_placement
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$split} {
+    break
+  }
+}
+report_clock_sink_slew global_route_split
+
 global_route -start_incremental
+
+# High-fanout nets are buffered at a fanout of 64. The global-route estimate gives their far loads about
+# 250 ps, while extraction of the routed wires gave 367 ps at SS and 394 ps at FF on the 121 loads of one
+# such net, over the 320 ps limit, against a median ratio near 1 for ordinary nets (Sign-off of the first
+# release candidate). Of the 44 signal nets over 64 loads, the four worst after extraction had 69 to 121.
+set_max_fanout 64 [current_design]
 repair_design
 repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
@@ -28,6 +195,7 @@ repair_antennas -iterations 5
 check_antennas
 
 estimate_parasitics -global_routing
+report_clock_sink_slew global_route
 check_constrained global_route
 report_stage global_route
 write_stage global_route
