@@ -170,6 +170,9 @@ for {set round 0} {$round < 3} {incr round} {
     detailed_placement
   }
   global_route -end_incremental
+
+  # the placement estimate clears the nets that the edits marked, which the routed one leaves (EST-0104)
+  estimate_parasitics -placement
   estimate_parasitics -global_routing
   if {!$split} {
     break
