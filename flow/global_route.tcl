@@ -180,13 +180,115 @@ for {set round 0} {$round < 3} {incr round} {
 }
 report_clock_sink_slew global_route_split
 
+# High-fanout nets get a second driver
+# The global-route estimate gave the far loads of place17146's net (121 loads) about 250 ps, while
+# extraction of the routed wires gave 367 ps at SS and 394 ps at FF, over the 320 ps limit, against a
+# median ratio near 1 for ordinary nets (Sign-off of the first release candidate). Buffering every net at
+# a fanout of 64 with repair_design put a stage into 53 nets, several on the PE array's column paths, and
+# global route ended 26.5 ps short of setup. A combinational driver is copied instead, as the clock
+# leaves are, so the depth of every path stays the same. Register drivers keep their nets.
+set fanout_limit 64
+
+proc splittable_driver {net} {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    return NULL
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return NULL
+    }
+  }
+  if {$driver eq "NULL" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock]} {
+    return NULL
+  }
+  set master [$driver getMaster]
+  if {[$master isSequential]} {
+    return NULL
+  }
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    }
+  }
+  if {$outputs != 1} {
+    return NULL
+  }
+  return $driver
+}
+
+proc split_high_fanout_nets {round} {
+  global fanout_limit dbu
+  set block [ord::get_db_block]
+  set index 0
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getITermCount] <= $fanout_limit + 1} {
+      continue
+    }
+    set driver [splittable_driver $net]
+    if {$driver eq "NULL"} {
+      set clock_loads [lmap iterm [$net getITerms] {
+        expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}
+      }]
+      if {[$net getSigType] eq "SIGNAL" && ![llength $clock_loads]} {
+        lappend kept "[$net getName] [expr {[$net getITermCount] - 1}]"
+      }
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $driver} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    lassign [two_groups $sinks] groups centres
+    lassign [$driver getLocation] x0 y0
+    set distances [lmap centre $centres {
+      expr {abs($x0 - [lindex $centre 0]) + abs($y0 - [lindex $centre 1])}
+    }]
+    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+    set far [expr {1 - $near}]
+    $driver setLocation {*}[lindex $centres $near]
+    set clone [odb::dbInst_create $block [$driver getMaster] fanout_split_${round}_$index]
+    set output [odb::dbNet_create $block fanout_split_net_${round}_$index]
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      } elseif {[$iterm isOutputSignal]} {
+        [$clone findITerm [[$iterm getMTerm] getName]] connect $output
+      }
+    }
+    foreach entry [lindex $groups $far] {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $clone setLocation {*}[lindex $centres $far]
+    $clone setPlacementStatus PLACED
+    puts [format "fanout split %s (%s): %d loads kept at (%.1f, %.1f), %d to %s at (%.1f, %.1f)" \
+      [$net getName] [[$driver getMaster] getName] [llength [lindex $groups $near]] \
+      [expr {[lindex $centres $near 0] / double($dbu)}] [expr {[lindex $centres $near 1] / double($dbu)}] \
+      [llength [lindex $groups $far]] [$clone getName] [expr {[lindex $centres $far 0] / double($dbu)}] \
+      [expr {[lindex $centres $far 1] / double($dbu)}]]
+    incr index
+  }
+  puts "fanout split round $round: $index nets split, [llength $kept] data nets over $fanout_limit loads\
+    kept: [join $kept {, }]"
+  return $index
+}
+
 global_route -start_incremental
 
-# High-fanout nets are buffered at a fanout of 64. The global-route estimate gives their far loads about
-# 250 ps, while extraction of the routed wires gave 367 ps at SS and 394 ps at FF on the 121 loads of one
-# such net, over the 320 ps limit, against a median ratio near 1 for ordinary nets (Sign-off of the first
-# release candidate). Of the 44 signal nets over 64 loads, the four worst after extraction had 69 to 121.
-set_max_fanout 64 [current_design]
+for {set round 0} {$round < 3} {incr round} {
+  if {![split_high_fanout_nets $round]} {
+    break
+  }
+}
 repair_design
 repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
