@@ -155,31 +155,6 @@ proc split_slow_clock_leaves {round} {
   return $index
 }
 
-global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
-
-# repair with routed parasitics, at every corner
-# Hold keeps 10 ps in hand, which the routed database's own repair then trims against extracted parasitics.
-estimate_parasitics -global_routing
-report_stage global_route_unrepaired
-
-# The estimate is read from routed wires, so each round of leaf splits is routed before the next is judged.
-for {set round 0} {$round < 3} {incr round} {
-  global_route -start_incremental
-  set split [split_slow_clock_leaves $round]
-  if {$split} {
-    detailed_placement
-  }
-  global_route -end_incremental
-
-  # the placement estimate clears the nets that the edits marked, which the routed one leaves (EST-0104)
-  estimate_parasitics -placement
-  estimate_parasitics -global_routing
-  if {!$split} {
-    break
-  }
-}
-report_clock_sink_slew global_route_split
-
 # High-fanout nets get a second driver
 # The global-route estimate gave the far loads of place17146's net (121 loads) about 250 ps, while
 # extraction of the routed wires gave 367 ps at SS and 394 ps at FF, over the 320 ps limit, against a
@@ -220,61 +195,71 @@ proc splittable_driver {net} {
   return $driver
 }
 
-proc split_high_fanout_nets {round} {
-  global fanout_limit dbu
+proc clock_loads {net} {
+  lmap iterm [$net getITerms] {
+    expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}
+  }
+}
+
+proc split_driver {net driver name label move_driver} {
+  global dbu
   set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  lassign [two_groups $sinks] groups centres
+  lassign [$driver getLocation] x0 y0
+  set distances [lmap centre $centres {
+    expr {abs($x0 - [lindex $centre 0]) + abs($y0 - [lindex $centre 1])}
+  }]
+  set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
+  set far [expr {1 - $near}]
+  if {$move_driver} {
+    $driver setLocation {*}[lindex $centres $near]
+  }
+  set clone [odb::dbInst_create $block [$driver getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      [$clone findITerm [[$iterm getMTerm] getName]] connect $output
+    }
+  }
+  foreach entry [lindex $groups $far] {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $clone setLocation {*}[lindex $centres $far]
+  $clone setPlacementStatus PLACED
+  puts [format "%s split %s (%s): %d loads kept at (%.1f, %.1f), %d to %s at (%.1f, %.1f)" $label \
+    [$net getName] [[$driver getMaster] getName] [llength [lindex $groups $near]] \
+    [expr {[lindex $centres $near 0] / double($dbu)}] [expr {[lindex $centres $near 1] / double($dbu)}] \
+    [llength [lindex $groups $far]] [$clone getName] [expr {[lindex $centres $far 0] / double($dbu)}] \
+    [expr {[lindex $centres $far 1] / double($dbu)}]]
+}
+
+proc split_high_fanout_nets {round} {
+  global fanout_limit
   set index 0
   set kept {}
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getITermCount] <= $fanout_limit + 1} {
       continue
     }
     set driver [splittable_driver $net]
     if {$driver eq "NULL"} {
-      set clock_loads [lmap iterm [$net getITerms] {
-        expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? 1 : [continue]}
-      }]
-      if {[$net getSigType] eq "SIGNAL" && ![llength $clock_loads]} {
+      if {[$net getSigType] eq "SIGNAL" && ![llength [clock_loads $net]]} {
         lappend kept "[$net getName] [expr {[$net getITermCount] - 1}]"
       }
       continue
     }
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $driver} {
-        lassign [[$iterm getInst] getLocation] x y
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    lassign [two_groups $sinks] groups centres
-    lassign [$driver getLocation] x0 y0
-    set distances [lmap centre $centres {
-      expr {abs($x0 - [lindex $centre 0]) + abs($y0 - [lindex $centre 1])}
-    }]
-    set near [expr {[lindex $distances 0] <= [lindex $distances 1] ? 0 : 1}]
-    set far [expr {1 - $near}]
-    $driver setLocation {*}[lindex $centres $near]
-    set clone [odb::dbInst_create $block [$driver getMaster] fanout_split_${round}_$index]
-    set output [odb::dbNet_create $block fanout_split_net_${round}_$index]
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
-      } elseif {[$iterm isOutputSignal]} {
-        [$clone findITerm [[$iterm getMTerm] getName]] connect $output
-      }
-    }
-    foreach entry [lindex $groups $far] {
-      set iterm [lindex $entry 0]
-      $iterm disconnect
-      $iterm connect $output
-    }
-    $clone setLocation {*}[lindex $centres $far]
-    $clone setPlacementStatus PLACED
-    puts [format "fanout split %s (%s): %d loads kept at (%.1f, %.1f), %d to %s at (%.1f, %.1f)" \
-      [$net getName] [[$driver getMaster] getName] [llength [lindex $groups $near]] \
-      [expr {[lindex $centres $near 0] / double($dbu)}] [expr {[lindex $centres $near 1] / double($dbu)}] \
-      [llength [lindex $groups $far]] [$clone getName] [expr {[lindex $centres $far 0] / double($dbu)}] \
-      [expr {[lindex $centres $far 1] / double($dbu)}]]
+    split_driver $net $driver fanout_split_${round}_$index fanout 1
     incr index
   }
   puts "fanout split round $round: $index nets split, [llength $kept] data nets over $fanout_limit loads\
@@ -282,14 +267,98 @@ proc split_high_fanout_nets {round} {
   return $index
 }
 
-global_route -start_incremental
+# Nets whose loads see more than 250 ps in the routed estimate are split in the same way after the
+# repairs, with the driver left in place, and setup and hold are repaired again. After the first
+# repairs 2 nets were over the 320 ps limit and 47 over 250 ps, and extraction read the slowest net of
+# the first release candidate 45% above its estimate.
+set slew_split_limit 250
 
+proc split_slow_nets {} {
+  global slew_split_limit
+  set_max_transition $slew_split_limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm ne "NULL"} {
+        dict set nets [$iterm getNet] 1
+      }
+    }
+  }
+  set index 0
+  set kept {}
+  foreach net [dict keys $nets] {
+    set driver [splittable_driver $net]
+    if {$driver eq "NULL" || [$net getITermCount] < 3} {
+      lappend kept [$net getName]
+      continue
+    }
+    split_driver $net $driver slew_split_$index slew 0
+    incr index
+  }
+  puts "slew split: [dict size $nets] nets over $slew_split_limit ps, $index split, kept: [join $kept {, }]"
+  return $index
+}
+
+global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -verbose
+
+# repair with routed parasitics, at every corner
+# Hold keeps 10 ps in hand, which the routed database's own repair then trims against extracted parasitics.
+estimate_parasitics -global_routing
+report_stage global_route_unrepaired
+
+# The estimate is read from routed wires, so each round of leaf splits is routed before the next is judged.
+# The fanout splits go with the first round, since the estimator stops on edits made between
+# repair_design's own incremental route calls (EST-0104).
 for {set round 0} {$round < 3} {incr round} {
-  if {![split_high_fanout_nets $round]} {
+  global_route -start_incremental
+  set split [split_slow_clock_leaves $round]
+  if {$round == 0} {
+    for {set fanout_round 0} {$fanout_round < 3} {incr fanout_round} {
+      set fanout_split [split_high_fanout_nets $fanout_round]
+      if {!$fanout_split} {
+        break
+      }
+      incr split $fanout_split
+    }
+  }
+  if {$split} {
+    detailed_placement
+  }
+  global_route -end_incremental
+
+  # the placement estimate clears the nets that the edits marked, which the routed one leaves (EST-0104)
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  if {!$split} {
     break
   }
 }
+report_clock_sink_slew global_route_split
+
+global_route -start_incremental
 repair_design
+repair_timing -setup -repair_tns 50 -max_utilization 75
+repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+set split [split_slow_nets]
+if {$split} {
+  detailed_placement
+}
+global_route -end_incremental
+estimate_parasitics -placement
+estimate_parasitics -global_routing
+
+global_route -start_incremental
 repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
