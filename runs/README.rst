@@ -318,6 +318,33 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 24,902
+   * - `global_route_splits`_
+     - 2
+     - global route, fanout limit 64 (stopped)
+     - -26.5
+     - -144
+     - 
+     - 0
+     - not run
+     - 
+   * - `global_route_splits`_
+     - 2
+     - global route with split clock leaves and high-fanout nets (stopped in detailed route)
+     - -3.3
+     - 
+     - +10.0 (estimate)
+     - 0
+     - not run
+     - 
+   * - `global_route_splits`_
+     - 2
+     - global route with split clock leaves, high-fanout and slow nets
+     - -1.6
+     - -6.8
+     - +10.0 (estimate)
+     - 0
+     - 
+     - 
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
@@ -336,3 +363,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _routing_rebuilt: routing_rebuilt.rst
 .. _eco_vt_swap: eco_vt_swap.rst
 .. _signoff_candidate: signoff_candidate.rst
+.. _global_route_splits: global_route_splits.rst
