@@ -9,15 +9,12 @@ block's function, ports and registers are specified in *Semeru-SSM
 specification* and *Semeru-SSM ports and registers*. These notes give what the
 top level sees at the block's edge and what it must provide.
 
-Figures marked *run 2* come from signoff run 2 of the first full pass, the
-second run of *Whole sign-off on the routed block* in the run records. The
-current flow's first release candidate (*Sign-off of the first release
-candidate*) is not handed off, because its netlist differs from the RTL, so
-these notes keep the first pass's figures until a release is cut. Figures
-marked *views* come from the hand-off views written from that run's database
-and SPEF (``make views``), and their comparison with the block (``make
-views-compare``). The block is not signed off, so these figures describe a
-block with open timing items.
+Figures marked *release* come from the sign-off of release 1.0 (*Sign-off of
+release 1.0* in the run records, commit 7b755af). Figures marked *views* come
+from the hand-off views written from that run's database and SPEF (``make
+views``), and their comparison with the block (``make views-compare``). The
+release is not signed off, because one pin inside the block is 1 ps over the
+320 ps slew limit at SS. No figure in these notes depends on that pin.
 
 
 Hand-off views
@@ -58,7 +55,7 @@ and their setup and hold arcs are single values at the pin. The SDC files lose
 the comments that give the reasons for the timing exceptions.
 
 ``write_timing_model`` keeps only the latest arrival at each output, which lies
-up to 136.8 ps after the earliest one at SS and 68.0 ps at FF (both on
+up to 158.0 ps after the earliest one at SS and 84.5 ps at FF (both on
 ``s_axis_tready``). With one Liberty file per corner the top's hold checks
 beyond the block would be optimistic by that much, so the ``_min`` models carry
 each output's earliest arrival and must be read for min analysis.
@@ -170,21 +167,22 @@ pad layer is free.
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (*run 2*, TT)
+   * - Figure (*release*, TT)
      - VDD
      - VSS
    * - static drop inside the block
-     - 1.18% (8.3 mV)
-     - 1.05% (7.3 mV)
+     - 1.23% (8.6 mV)
+     - 0.89% (6.2 mV)
    * - share of the 3% left to the top's grid
-     - 1.82% (12.7 mV)
-     - 1.95% (13.7 mV)
+     - 1.77% (12.4 mV)
+     - 2.11% (14.8 mV)
 
 The block's drop is measured from its M9 pins held at the supply, with the
 workload's activity and 4 mW in each of the nine SRAM macros, and its worst
-point on VDD is at ``u_state3``. The drop of the top's grid up to those pins
+point on VDD is at a clock-tree delay buffer (``clock_delay_1868``) in the
+northwest and on VSS at ``u_state1``. The drop of the top's grid up to those pins
 adds to it, so the top's grid may drop no more than the second row up to any of
-the block's pins. The block draws 87.0 mW at TT on the workload (*run 2*), of
+the block's pins. The block draws 87.8 mW at TT on the workload (*release*), of
 which 63.2 mW is counted in the macros. Both the power and the drop rest on the
 4 mW per macro and on the SRAM's typical-only view, and are estimates.
 
@@ -224,37 +222,37 @@ clock at the top.
      - FF
      - Source
    * - ``clk`` pin capacitance
-     - 20.8 fF
-     - 21.7 fF
+     - 2.4 fF
+     - 2.9 fF
      - *views*
    * - ``reg_clk`` pin capacitance
-     - 3.1 fF
-     - 3.3 fF
+     - 2.4 fF
+     - 2.9 fF
      - *views*
    * - ``clk`` pin to its sinks, earliest to latest
-     - 263 to 391 ps
-     - 173 to 263 ps
+     - 306 to 388 ps
+     - 184 to 251 ps
      - *views*
    * - ``reg_clk`` pin to its sinks, earliest to latest
-     - 408 to 432 ps
-     - 236 to 251 ps
+     - 324 to 374 ps
+     - 188 to 203 ps
      - *views*
    * - mean arrival at the registers of ``clk``
-     - 400.3 ps
-     - 233.4 ps
-     - *run 2*
+     - 349.5 ps
+     - 221.7 ps
+     - *release*
    * - mean arrival at the registers of ``reg_clk``
-     - 438.2 ps
-     - 250.4 ps
-     - *run 2*
+     - 347.8 ps
+     - 200.1 ps
+     - *release*
 
 The insertion delays are the Liberty models' clock tree arcs, without on-chip
 variation. The mean arrivals are sign-off's, each register taken midway between
 its early and late arrival, and the port budgets below are counted from them.
 The top's tree is balanced against these arrivals: its own registers that talk
 to the block must see the clock when the block's registers do. The mean arrival
-of ``reg_clk`` lies 37.9 ps after that of ``clk`` at SS (*run 2*), against the
-30 ps that the project's clock check allows.
+of ``reg_clk`` lies 1.7 ps before that of ``clk`` at SS and 21.6 ps before it at
+FF (*release*), within the 30 ps that the project's clock check allows.
 
 
 Resets
@@ -365,25 +363,25 @@ pin.
      - Setup, FF
      - Hold, FF
    * - ``s_axis`` inputs
-     - 12.1
-     - 247.5
-     - -19.9
-     - 171.4
+     - 48.7
+     - 236.9
+     - -9.2
+     - 169.1
    * - ``m_axis_tready``
-     - 129.6
-     - 243.7
-     - 38.5
-     - 159.0
+     - 110.6
+     - 262.8
+     - 25.7
+     - 168.1
    * - ``s_axil`` inputs
-     - -9.1
-     - 349.1
-     - -20.1
-     - 205.7
+     - 26.8
+     - 262.6
+     - 1.8
+     - 153.2
    * - ``scan_in``
-     - -153.2
-     - 344.8
-     - -91.9
-     - 197.7
+     - -136.2
+     - 283.5
+     - -76.7
+     - 176.8
 
 .. list-table::
    :header-rows: 1
@@ -395,31 +393,31 @@ pin.
      - Latest, FF
      - Earliest, FF
    * - ``s_axis_tready``
-     - 564.8
-     - 425.7
-     - 325.0
-     - 255.2
+     - 617.9
+     - 459.9
+     - 357.0
+     - 272.5
    * - ``m_axis`` outputs
-     - 619.5
-     - 407.8
-     - 363.1
-     - 250.6
+     - 641.7
+     - 412.1
+     - 376.6
+     - 255.6
    * - ``s_axil`` outputs
-     - 619.5
-     - 515.2
-     - 348.3
-     - 294.6
+     - 537.0
+     - 431.0
+     - 299.6
+     - 244.3
    * - ``scan_out``
-     - 625.2
-     - 456.4
-     - 378.5
-     - 271.0
+     - 638.1
+     - 467.2
+     - 396.6
+     - 280.1
 
 Within its own constraints the block leaves the hold margins below at its
-ports (``make views-margins`` on the database and SPEF of run 2, one corner a
-session). The only miss at the boundary is ``scan_in[0]`` into the first flop of
-chain 0, which sign-off also reports (-34.3 ps at SS and -25.6 ps at FF in
-``func``).
+ports (``make views-margins`` on the database and SPEF of the release, one
+corner a session). Every port meets hold. The smallest margins are on the scan
+inputs' first flops (``scan_in[0]`` at 4.9 ps at SS in ``func``, which is also
+sign-off's worst hold path, and ``scan_in[9]`` at 3.0 ps at FF in ``shift``).
 
 .. list-table::
    :header-rows: 1
@@ -431,56 +429,57 @@ chain 0, which sign-off also reports (-34.3 ps at SS and -25.6 ps at FF in
      - ``shift`` SS
      - ``shift`` FF
    * - ``s_axis`` inputs
-     - 18.6
-     - 0.1
-     - 16.8
-     - 1.6
+     - 40.2
+     - 9.1
+     - 44.6
+     - 13.1
    * - ``m_axis_tready``
-     - 17.5
-     - 11.0
-     - 15.7
-     - 4.8
+     - 32.7
+     - 17.9
+     - 37.2
+     - 14.1
    * - ``s_axil`` inputs
-     - 14.3
-     - 1.6
-     - 14.3
-     - 1.6
+     - 23.8
+     - 9.6
+     - 23.8
+     - 9.6
    * - ``scan_in``
-     - -34.3
-     - -25.6
-     - -36.1
-     - -31.9
+     - 4.9
+     - 6.6
+     - 9.3
+     - 3.0
    * - ``s_axis_tready``
-     - 101.9
-     - 43.5
-     - 103.7
-     - 49.8
+     - 121.0
+     - 51.5
+     - 116.6
+     - 55.4
    * - ``m_axis`` outputs
-     - 80.4
-     - 38.9
-     - 190.7
-     - 94.8
+     - 75.5
+     - 35.5
+     - 205.7
+     - 97.7
    * - ``s_axil`` outputs
      - 92.0
-     - 46.0
+     - 44.0
      - 92.0
-     - 46.0
+     - 44.0
    * - ``scan_out``
-     - 132.1
-     - 59.1
-     - 133.9
-     - 65.4
+     - 131.0
+     - 60.7
+     - 175.2
+     - 89.7
 
-The input margins at FF are a few picoseconds, so the top's clock must not
+The input margins at FF are 9 to 18 ps, so the top's clock must not
 reach the registers that drive the block's inputs earlier than the block's mean
 arrival.
 
 ``make views-compare`` times the block and its Liberty models alike at each
 corner, with ideal clock edges, 0 ps external delays and 5 fF loads, and
 requires every port's setup and hold slack to agree within 5 ps. On the views
-of run 2 the worst differences were 0.01 ps on the inputs, 1.5 ps on the
-functional outputs (``m_axis_tvalid``) and 4.3 ps on ``scan_out[5]`` at FF,
-whose long net the model's load table covers least well.
+of the release the worst differences were 0.01 ps on the inputs, 1.35 ps on
+the functional outputs (``m_axis_tvalid``) and 1.58 ps on ``scan_out[10]`` at
+SS, since the model tables the clock-to-output arc by load while the block
+times the 5 fF load directly. The LEF matched the DEF on all 410 pins.
 
 
 Scan
@@ -517,7 +516,7 @@ are stitched by location after placement.
 ``scan_en`` is held constant in both modes, so the block does not time its
 changes. The tester or the top must change it with both clocks stopped.
 ``make scan-shift`` flushes all 16 chains of the routed netlist in simulation,
-and it passed on the netlist of signoff run 1 of the first full pass.
+and it passed on the netlist of the release (957 cycles at 5 ns).
 
 
 Estimates

@@ -345,6 +345,51 @@ an SRAM rest on its typical-only view and are estimates.
      - 0
      - 
      - 
+   * - `signoff_release`_
+     - 2
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 0 (router)
+     - 
+   * - `signoff_release`_
+     - 2
+     - repair on the routed database by Vt swap, no wire changed
+     - +5.1 (extracted, flow)
+     - 
+     - +4.6 (SS), +5.1 (FF), extracted, flow
+     - 
+     - 0 (router, unchanged)
+     - 
+   * - `signoff_release`_
+     - 2
+     - buffered repair on the routed database, 6 buffers (stopped in detailed route)
+     - 
+     - 
+     - 
+     - 
+     - 1,906 (router, second iteration)
+     - 
+   * - `signoff_release`_
+     - 2
+     - whole sign-off, SIGNOFF FAIL on pending rows with nothing under them and one slew pin
+     - +5.1
+     - 0
+     - +4.9 (SS), +5.1 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,608
+   * - `signoff_release`_
+     - 2
+     - whole sign-off of release 1.0, commit 7b755af
+     - +5.1
+     - 0
+     - +4.9 (SS), +5.1 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,608
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
@@ -364,3 +409,4 @@ an SRAM rest on its typical-only view and are estimates.
 .. _eco_vt_swap: eco_vt_swap.rst
 .. _signoff_candidate: signoff_candidate.rst
 .. _global_route_splits: global_route_splits.rst
+.. _signoff_release: signoff_release.rst

@@ -64,3 +64,128 @@ SLVT, so the copy lengthened the flop's own net to 25.9 fF of wire. Swapping
 the net's three loads to regular Vt lowered the slew by 0.4 ps only, in a
 session outside ``make``. The pending rows were removed, and the repair stage
 now adds cells for outright misses by default (``ECO_ADD_CELLS=1``).
+
+Buffered repair on the routed database
+--------------------------------------
+
+The repair stage was then run with ``ECO_ADD_CELLS=1`` on the same routed
+database (``make gds THREADS=14 CPUS=0-13``). After the same Vt swaps,
+``repair_design`` buffered the slow pin's net and five others that its own
+estimate judged over the limit, and the stage unrouted the 12 nets that the
+new cells touched::
+
+    [INFO RSZ-0034] Found 6 slew violations.
+    [INFO RSZ-0038] Inserted 6 buffers in 6 nets.
+    eco: 6 new cells, 12 nets changed, 6 wires removed
+
+The router's first attempt stopped on a scan enable pin beside a new cell,
+which the stage unrouted before starting again::
+
+    [ERROR DRT-1231] Pin u_prefix.bank\[1241\]_reg/SE does not have access point
+    eco: unrouting net18079 for u_prefix.bank\[1241\]_reg/SE
+
+The second attempt passed over the whole die and found metal spacing
+violations on M1 and M2 far from the new cells, which its first optimization
+iteration barely reduced::
+
+    [INFO DRT-0199]   Number of violations = 1988.
+    Viol/Layer          M1     M2     M3     M4     M6
+    Metal Spacing      752   1143      8      0      2
+    Short                0      9     22      1     14
+    [INFO DRT-0199]   Number of violations = 1906.
+
+Each iteration took about 15 minutes on 14 threads at 38 GB, so the run was
+stopped in the third. The violations lie across the die, while only 12 nets
+were changed; their cause has not been traced. The Vt swaps themselves keep
+every pin in place, and the routed database without the buffered repair
+passes the routing check and the deck on its judged windows. The default of the stage stays without
+added cells, and the release was signed off on the database of the Vt swaps.
+
+Sign-off of the release commit
+------------------------------
+
+Commit 7b755af removed the pending rows under which nothing failed and kept
+the slew pin. ``make signoff THREADS=13 CPUS=0-12 SIGNOFF_ARGS="--record -j
+13"`` on a clean clone of that commit, with the build folder of the runs above,
+rebuilt nothing and took 33 minutes for the sign-off command::
+
+    SIGNOFF OPEN semeru_ssm (not signed off): 27 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures it wrote to ``runs/signoff.csv`` equal those of the run before. The
+project's own checks passed on the same database: the scan shift through all
+16 chains of ``final.v`` (957 cycles at 5 ns, 0 of 16 chains failed), the
+four-state reset run, the floorplan check on ``eco.odb`` (0 failed) and the
+clock and SLVT check at SS, TT and FF. Since an open item fails the release
+bars, ``signoff run --release`` was not run, and release 1.0 is the best routed
+database, not a signed-off one.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First release candidate
+     - Release 1.0
+   * - Setup slack at SS, TT, FF (ps, ``func``)
+     - +7.1, +188.2, +268.8
+     - +5.1, +211.6, +289.4
+   * - Hold slack at SS, TT, FF (ps, both modes)
+     - +5.5, +7.2, +5.1
+     - +4.9, +8.0, +5.1
+   * - ``clk`` at its registers and SRAMs, own check at SS
+     - 412.8 to 461.9 ps, spread 49.1 ps
+     - 360.0 to 402.5 ps, spread 42.5 ps
+   * - ``reg_clk`` mean from ``clk``'s, own check at SS, TT, FF
+     - +4.0, -9.2, -19.3 ps
+     - -5.9, -16.7, -25.1 ps
+   * - Clock slew at TT (limit 60 ps)
+     - 67.7 ps at one pin
+     - 38.0 ps
+   * - Data slew (limit 320 ps)
+     - 393.8 ps at FF, 120 pins over
+     - 321 ps at SS, 1 pin over
+   * - Port-register skew (sign-off)
+     - 21.2 ps
+     - 18.2 ps
+   * - Function of the final netlist
+     - 34 registers differ
+     - equal to the synthesized netlist and the RTL, bench passes
+   * - Cells placed, hold buffers, SLVT
+     - 80,944, 4,044, 5.2%
+     - 78,144, 3,296, 5.0%
+   * - Cell area, utilization
+     - 12,261 um^2, 42.1% of the core
+     - 11,968 um^2, 41.6% of the core
+   * - Wire length, vias
+     - 604,888 um, 856,870
+     - 600,243 um, 865,275
+   * - Power at TT on the workload
+     - not measured
+     - 87.8 mW, of which 63.2 mW in the SRAMs (estimate)
+   * - IR drop, VDD and VSS
+     - not measured
+     - 1.23% and 0.89% (estimate)
+   * - Router violations, deck violations
+     - 0, 0 (deck on 125 of 625 windows)
+     - 0, 0 (deck on 125 of 625 windows)
+   * - Coverage, lines and branches
+     - 99.3%, 99.6%
+     - 99.3%, 99.6%
+   * - Mutants caught, all and control
+     - 96.7%, 100%
+     - 96.7%, 100%
+   * - Chunk cycles, handoff (bench)
+     - 21,504, -9
+     - 21,504, -9
+
+The repair stage's SLVT swap of two ``reg_clk`` tree buffers for hold moved
+``reg_clk`` 25.1 ps ahead of ``clk``'s mean at FF, within the clock check's
+30 ps. The hand-off views were built from this database (*Hand-off views
+against the block*).
+
+Not run: ``signoff run --release``, the drc check with other seeds (the deck
+has judged 125 of the die's 625 windows of this layout), and a detailed route
+of the slew split's fix, which needs global routing and detailed routing again
+(about two hours on this machine).
