@@ -185,7 +185,21 @@ The repair stage's SLVT swap of two ``reg_clk`` tree buffers for hold moved
 30 ps. The hand-off views were built from this database (*Hand-off views
 against the block*).
 
-Not run: ``signoff run --release``, the drc check with other seeds (the deck
-has judged 125 of the die's 625 windows of this layout), and a detailed route
+The design-rule deck judges a sample of the die's 625 windows of about 9.9 um
+on a side, 125 in each run. The release run drew the default sample. The drc
+check was then run again on the same GDS with two further seeds
+(``signoff run signoff/semeru_ssm.toml --only drc --seed N --out
+build/signoff_drcN -j 14``), each on another 125 windows, and found no
+violation::
+
+    seed 2: PASS  drc          3 of 3 items passed, 491 s
+            note: 60047 markers lie in 19 rules that stock blocks break too, and are not judged
+    seed 3: PASS  drc          3 of 3 items passed, 485 s
+            note: 60752 markers lie in 18 rules that stock blocks break too, and are not judged
+
+So 375 window draws have been judged, at most 60% of the die; how far the
+three samples overlap is not reported by the check and was not counted.
+
+Not run: ``signoff run --release``, and a detailed route
 of the slew split's fix, which needs global routing and detailed routing again
 (about two hours on this machine).
