@@ -347,7 +347,7 @@ Boundary timing
 
 The Liberty models give the top the block's side of every interface path. The
 figures below are their worst values over each group of pins, with 5 fF on
-the outputs. Setup and hold are the margins that the data needs at the pin
+the outputs, as ``make views-boundary`` reads them from the models. Setup and hold are the margins that the data needs at the pin
 around the clock edge at the ``clk`` or ``reg_clk`` pin, and the clock to
 output is counted from that edge. Hold times near the insertion delay are
 normal, because the block's registers see the clock some 400 ps (SS) after the
@@ -576,6 +576,9 @@ Building the views
    * - ``make views-margins``
      - worst setup and hold slack of each group of ports under the block's
        own constraints, in both modes at SS and FF
+   * - ``make views-boundary``
+     - the Liberty models' worst setup, hold and clock to output over each
+       group of ports at SS and FF, as in the boundary timing tables
 
 Each view depends on the finished database, so these targets first run any
 stage of the flow whose inputs have changed. ``VIEWS_TOLERANCE`` (5 ps) sets the

@@ -273,21 +273,29 @@ proc split_high_fanout_nets {round} {
 # the first release candidate 45% above its estimate.
 set slew_split_limit 250
 
-proc split_slow_nets {} {
-  global slew_split_limit
-  set_max_transition $slew_split_limit [current_design]
+proc slow_pins {limit} {
+  set_max_transition $limit [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set text [sta::redirect_string_end]
   set_max_transition 320 [current_design]
-  set nets {}
+  set pins {}
   foreach line [split $text \n] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       if {$iterm ne "NULL"} {
-        dict set nets [$iterm getNet] 1
+        lappend pins $iterm
       }
     }
+  }
+  return $pins
+}
+
+proc split_slow_nets {} {
+  global slew_split_limit
+  set nets {}
+  foreach iterm [slow_pins $slew_split_limit] {
+    dict set nets [$iterm getNet] 1
   }
   set index 0
   set kept {}
@@ -358,7 +366,10 @@ global_route -end_incremental
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
+# Slew at global route is held 12% under the limit, because a long wire extracts about 7% slower than
+# its estimate, and what is left over 320 ps after routing has only the routed database's Vt swaps.
 global_route -start_incremental
+repair_design -slew_margin 12
 repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
@@ -369,6 +380,7 @@ repair_antennas -iterations 5
 check_antennas
 
 estimate_parasitics -global_routing
+puts "global_route: [llength [slow_pins 282]] pins over 282 ps, [llength [slow_pins 300]] over 300 ps at SS"
 report_clock_sink_slew global_route
 check_constrained global_route
 report_stage global_route

@@ -1,7 +1,7 @@
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef _ss.lib _ss_min.lib _ff.lib _ff_min.lib .v .spef _func.sdc _shift.sdc)
 
-.PHONY: views views-compare views-compare-bad views-margins
+.PHONY: views views-compare views-compare-bad views-margins views-boundary
 
 views: $(VIEWS)
 
@@ -84,3 +84,8 @@ $(COMPARE_DIR)/margins_%.txt: scripts/compare_views.tcl flow/setup.tcl $(wildcar
 
 views-margins: $(foreach mode,func shift,$(foreach corner,ss ff,$(COMPARE_DIR)/margins_$(mode)_$(corner).txt))
 	@for file in $^; do echo "$$file"; cat $$file; done
+
+# the Liberty models' figures at the boundary, by group of pins
+views-boundary: $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner)_min.lib) \
+		scripts/liberty_boundary.py
+	$(PYTHON_EXE) scripts/liberty_boundary.py --views $(VIEWS_DIR) --design $(DESIGN)
