@@ -392,6 +392,82 @@ dict for {name vt} $trials {
 puts "eco: $clock_swaps clock cells swapped"
 report_slack eco_clock_swap
 
+# clk spread at its registers
+# The block's own limit is 60 ps between the earliest and the latest register of clk. Extraction can
+# widen the spread of the tree by several picoseconds over its estimate, so the leaf buffers of
+# registers outside a window of 57 ps around the middle take a faster Vt (late registers) or regular
+# Vt (early ones). A swap is kept when it brings registers into the window and costs no setup or hold.
+set spread_window 57.0
+
+proc clk_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    lappend arrivals $pin [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc spread_excess {arrivals low high} {
+  set excess 0.0
+  foreach {pin arrival} $arrivals {
+    set excess [expr {$excess + max(0.0, $arrival - $high) + max(0.0, $low - $arrival)}]
+  }
+  return $excess
+}
+
+set arrivals [clk_arrivals]
+set values [dict values $arrivals]
+set earliest [tcl::mathfunc::min {*}$values]
+set latest [tcl::mathfunc::max {*}$values]
+set window_low [expr {($earliest + $latest - $spread_window) / 2.0}]
+set window_high [expr {$window_low + $spread_window}]
+puts [format "eco: clk registers %.1f to %.1f ps, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+
+set trials {}
+foreach depth {0 1} {
+  foreach {pin arrival} $arrivals {
+    if {$arrival > $window_high} {
+      set vt SL
+    } elseif {$arrival < $window_low} {
+      set vt R
+    } else {
+      continue
+    }
+    set name [lindex [clock_cells $pin] $depth]
+    if {$name ne "" && ![dict exists $trials $name]} {
+      dict set trials $name $vt
+    }
+  }
+}
+
+set excess [spread_excess $arrivals $window_low $window_high]
+set spread_swaps 0
+dict for {name vt} $trials {
+  if {$excess == 0} {
+    break
+  }
+  set old [swap_vt $name $vt]
+  if {$old eq ""} {
+    continue
+  }
+  set trial [spread_excess [clk_arrivals] $window_low $window_high]
+  set trial_shortfall [hold_shortfall]
+  if {$trial < $excess && [worst_setup] >= $setup_floor && $trial_shortfall <= $shortfall + 0.5} {
+    puts [format "eco: clock cell %s from %s to %s, spread excess %.1f to %.1f ps" \
+      $name $old [get_property [get_cells $name] ref_name] $excess $trial]
+    set excess $trial
+    set shortfall $trial_shortfall
+    incr spread_swaps
+  } else {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+  }
+}
+set values [dict values [clk_arrivals]]
+puts [format "eco: %d clock cells swapped for spread, clk registers %.1f to %.1f ps, spread %.1f ps" \
+  $spread_swaps [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+  [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+report_slack eco_clock_spread
+
 # slew, setup and hold still missing
 # These add or resize cells, whose wires are then routed again, so each runs only on outright misses.
 # Rebuffering reads the global routes, which the routed database holds only in part (RSZ-0074), and
