@@ -9,12 +9,11 @@ block's function, ports and registers are specified in *Semeru-SSM
 specification* and *Semeru-SSM ports and registers*. These notes give what the
 top level sees at the block's edge and what it must provide.
 
-Figures marked *release* come from the sign-off of release 1.0 (*Sign-off of
-release 1.0* in the run records, commit 7b755af). Figures marked *views* come
-from the hand-off views written from that run's database and SPEF (``make
-views``), and their comparison with the block (``make views-compare``). The
-release is not signed off, because one pin inside the block is 1 ps over the
-320 ps slew limit at SS. No figure in these notes depends on that pin.
+Figures marked *release* come from the sign-off of release 1.1 (*Sign-off of
+release 1.1* in the run records, commit e67f86f, which gave SIGNOFF PASS).
+Figures marked *views* come from the hand-off views written from that run's
+database and SPEF (``make views``), and their comparison with the block
+(``make views-compare``).
 
 
 Hand-off views
@@ -171,18 +170,18 @@ pad layer is free.
      - VDD
      - VSS
    * - static drop inside the block
-     - 1.23% (8.6 mV)
+     - 1.21% (8.5 mV)
      - 0.89% (6.2 mV)
    * - share of the 3% left to the top's grid
-     - 1.77% (12.4 mV)
+     - 1.79% (12.5 mV)
      - 2.11% (14.8 mV)
 
 The block's drop is measured from its M9 pins held at the supply, with the
 workload's activity and 4 mW in each of the nine SRAM macros, and its worst
-point on VDD is at a clock-tree delay buffer (``clock_delay_1868``) in the
-northwest and on VSS at ``u_state1``. The drop of the top's grid up to those pins
+point on VDD is on the grid at (82, 246) um, by the north edge of the west arm,
+and on VSS at ``u_state1``. The drop of the top's grid up to those pins
 adds to it, so the top's grid may drop no more than the second row up to any of
-the block's pins. The block draws 87.8 mW at TT on the workload (*release*), of
+the block's pins. The block draws 88.1 mW at TT on the workload (*release*), of
 which 63.2 mW is counted in the macros. Both the power and the drop rest on the
 4 mW per macro and on the SRAM's typical-only view, and are estimates.
 
@@ -230,20 +229,20 @@ clock at the top.
      - 2.9 fF
      - *views*
    * - ``clk`` pin to its sinks, earliest to latest
-     - 306 to 388 ps
-     - 184 to 251 ps
+     - 324 to 401 ps
+     - 195 to 252 ps
      - *views*
    * - ``reg_clk`` pin to its sinks, earliest to latest
-     - 324 to 374 ps
-     - 188 to 203 ps
+     - 348 to 368 ps
+     - 200 to 212 ps
      - *views*
    * - mean arrival at the registers of ``clk``
-     - 349.5 ps
-     - 221.7 ps
+     - 372.5 ps
+     - 232.4 ps
      - *release*
    * - mean arrival at the registers of ``reg_clk``
-     - 347.8 ps
-     - 200.1 ps
+     - 372.4 ps
+     - 212.9 ps
      - *release*
 
 The insertion delays are the Liberty models' clock tree arcs, without on-chip
@@ -251,7 +250,7 @@ variation. The mean arrivals are sign-off's, each register taken midway between
 its early and late arrival, and the port budgets below are counted from them.
 The top's tree is balanced against these arrivals: its own registers that talk
 to the block must see the clock when the block's registers do. The mean arrival
-of ``reg_clk`` lies 1.7 ps before that of ``clk`` at SS and 21.6 ps before it at
+of ``reg_clk`` lies 0.1 ps before that of ``clk`` at SS and 19.5 ps before it at
 FF (*release*), within the 30 ps that the project's clock check allows.
 
 
@@ -363,25 +362,25 @@ pin.
      - Setup, FF
      - Hold, FF
    * - ``s_axis`` inputs
-     - 48.7
-     - 236.9
-     - -9.2
-     - 169.1
+     - 76.7
+     - 260.5
+     - 7.3
+     - 172.2
    * - ``m_axis_tready``
-     - 110.6
-     - 262.8
-     - 25.7
-     - 168.1
+     - 93.4
+     - 294.0
+     - 35.7
+     - 181.3
    * - ``s_axil`` inputs
-     - 26.8
-     - 262.6
-     - 1.8
-     - 153.2
+     - 20.9
+     - 280.0
+     - -0.7
+     - 166.5
    * - ``scan_in``
-     - -136.2
-     - 283.5
-     - -76.7
-     - 176.8
+     - -169.7
+     - 309.4
+     - -103.5
+     - 188.0
 
 .. list-table::
    :header-rows: 1
@@ -393,31 +392,31 @@ pin.
      - Latest, FF
      - Earliest, FF
    * - ``s_axis_tready``
-     - 617.9
-     - 459.9
-     - 357.0
-     - 272.5
+     - 506.6
+     - 474.0
+     - 298.2
+     - 281.3
    * - ``m_axis`` outputs
-     - 641.7
-     - 412.1
-     - 376.6
-     - 255.6
+     - 680.1
+     - 438.1
+     - 397.8
+     - 263.3
    * - ``s_axil`` outputs
-     - 537.0
-     - 431.0
-     - 299.6
-     - 244.3
+     - 563.2
+     - 453.6
+     - 312.9
+     - 257.1
    * - ``scan_out``
-     - 638.1
-     - 467.2
-     - 396.6
-     - 280.1
+     - 658.5
+     - 484.0
+     - 391.6
+     - 287.6
 
 Within its own constraints the block leaves the hold margins below at its
 ports (``make views-margins`` on the database and SPEF of the release, one
 corner a session). Every port meets hold. The smallest margins are on the scan
-inputs' first flops (``scan_in[0]`` at 4.9 ps at SS in ``func``, which is also
-sign-off's worst hold path, and ``scan_in[9]`` at 3.0 ps at FF in ``shift``).
+inputs' first flops (``scan_in[12]`` at 5.9 ps at FF in ``func`` and
+``scan_in[3]`` at 6.3 ps at FF in ``shift``).
 
 .. list-table::
    :header-rows: 1
@@ -429,55 +428,55 @@ sign-off's worst hold path, and ``scan_in[9]`` at 3.0 ps at FF in ``shift``).
      - ``shift`` SS
      - ``shift`` FF
    * - ``s_axis`` inputs
-     - 40.2
-     - 9.1
-     - 44.6
-     - 13.1
+     - 35.9
+     - 15.1
+     - 41.4
+     - 13.3
    * - ``m_axis_tready``
-     - 32.7
-     - 17.9
-     - 37.2
-     - 14.1
+     - 26.2
+     - 15.3
+     - 31.7
+     - 13.6
    * - ``s_axil`` inputs
-     - 23.8
-     - 9.6
-     - 23.8
-     - 9.6
+     - 24.7
+     - 8.7
+     - 24.7
+     - 8.7
    * - ``scan_in``
-     - 4.9
-     - 6.6
-     - 9.3
-     - 3.0
+     - 7.0
+     - 5.9
+     - 12.5
+     - 6.3
    * - ``s_axis_tready``
-     - 121.0
-     - 51.5
-     - 116.6
-     - 55.4
+     - 114.8
+     - 50.7
+     - 109.3
+     - 52.5
    * - ``m_axis`` outputs
-     - 75.5
-     - 35.5
-     - 205.7
-     - 97.7
+     - 80.1
+     - 33.2
+     - 160.1
+     - 79.2
    * - ``s_axil`` outputs
-     - 92.0
-     - 44.0
-     - 92.0
-     - 44.0
+     - 91.1
+     - 44.4
+     - 91.1
+     - 44.4
    * - ``scan_out``
-     - 131.0
-     - 60.7
-     - 175.2
-     - 89.7
+     - 128.9
+     - 59.6
+     - 172.9
+     - 87.3
 
-The input margins at FF are 9 to 18 ps, so the top's clock must not
+The input margins at FF are 9 to 15 ps, so the top's clock must not
 reach the registers that drive the block's inputs earlier than the block's mean
 arrival.
 
 ``make views-compare`` times the block and its Liberty models alike at each
 corner, with ideal clock edges, 0 ps external delays and 5 fF loads, and
 requires every port's setup and hold slack to agree within 5 ps. On the views
-of the release the worst differences were 0.01 ps on the inputs, 1.35 ps on
-the functional outputs (``m_axis_tvalid``) and 1.58 ps on ``scan_out[10]`` at
+of the release the worst differences were 0.01 ps on the inputs, 1.45 ps on
+the functional outputs (``m_axis_tvalid``) and 2.17 ps on ``scan_out[4]`` at
 SS, since the model tables the clock-to-output arc by load while the block
 times the 5 fF load directly. The LEF matched the DEF on all 410 pins.
 

@@ -390,6 +390,69 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 24,608
+   * - `global_route_slew_margin`_
+     - 2
+     - global route, slew copies moved to their drivers (stopped)
+     - -0.5
+     - -0.5
+     - +9.6
+     - 0
+     - 
+     - 25,041
+   * - `global_route_slew_margin`_
+     - 2
+     - global route, slew repaired 12% under the limit
+     - -0.5
+     - -0.5
+     - +9.5
+     - 0
+     - 
+     - 25,045
+   * - `signoff_release_1_1`_
+     - 2
+     - detailed route and repair by Vt swap
+     - +2.3 (extracted, flow)
+     - 
+     - +6.7 (SS), +4.7 (FF), extracted, flow
+     - 
+     - 0 (router)
+     - 
+   * - `signoff_release_1_1`_
+     - 2
+     - whole sign-off of b1a826a, SIGNOFF FAIL on the stale pending row, own clock check 60.7 ps
+     - +2.3
+     - 0
+     - +7.0 (SS), +5.0 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,865
+   * - `signoff_release_1_1`_
+     - 2
+     - repair with clock leaf swaps for the spread (55.9 ps)
+     - +2.3 (extracted, flow)
+     - 
+     - +6.7 (SS), +4.7 (FF), extracted, flow
+     - 
+     - 0 (router, unchanged)
+     - 
+   * - `signoff_release_1_1`_
+     - 2
+     - whole sign-off of e67f86f, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +7.0 (SS), +5.0 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,865
+   * - `signoff_release_1_1`_
+     - 2
+     - release bars on release 1.1, commit 21a9276, SIGNOFF PASS
+     - +2.3
+     - 0
+     - +7.0 (SS), +5.0 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,865
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
@@ -410,3 +473,5 @@ an SRAM rest on its typical-only view and are estimates.
 .. _signoff_candidate: signoff_candidate.rst
 .. _global_route_splits: global_route_splits.rst
 .. _signoff_release: signoff_release.rst
+.. _global_route_slew_margin: global_route_slew_margin.rst
+.. _signoff_release_1_1: signoff_release_1_1.rst
