@@ -111,6 +111,21 @@ and all 19 were within their tolerance::
 The hand-off views were built from this database (*Hand-off views against the
 block*).
 
+The design-rule deck judges 125 of the die's 625 windows a run. The drc check
+was run again with two further seeds (``signoff run signoff/semeru_ssm.toml
+--only drc --seed N --out build/signoff_drcN``, on 2 and 5 cores) on the GDS
+streamed from the same ``final.def`` in a clone of e67f86f, which KLayout's
+layout comparison found equal to the release run's GDS. Neither found a
+violation::
+
+    seed 2: PASS  drc          3 of 3 items passed, 2428 s
+            note: 62420 markers lie in 20 rules that stock blocks break too, and are not judged
+    seed 3: PASS  drc          3 of 3 items passed, 1050 s
+            note: 61547 markers lie in 20 rules that stock blocks break too, and are not judged
+
+So 375 window draws have been judged on this database. The draws may overlap,
+and their overlap was not counted, so at most 60% of the die has been judged.
+
 Results
 -------
 
