@@ -2,9 +2,10 @@ DESIGN := semeru_ssm
 BUILD_DIR ?= build/flow
 ARRAY_COLS ?= 2
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
-# at most eight threads, pinned to as many cores
-THREADS ?= $(shell n=$$(nproc); echo $$(( n < 8 ? n : 8 )))
-CPUS ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
+# The placer, the tree builder and the routers give another layout at another thread count, so the
+# count is fixed rather than taken from the machine. Releases are built at this count.
+THREADS ?= 13
+CPUS ?= 0-$(shell n=$$(nproc); echo $$(( (n < $(THREADS) ? n : $(THREADS)) - 1 )))
 
 # outline side in um, fixed at RTL freeze
 OUTLINE_WIDTH ?= 248.40
@@ -62,14 +63,32 @@ global_route_inputs := flow/global_route.tcl flow/setup.tcl $(wildcard constrain
 detailed_route_inputs := flow/detailed_route.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/global_route.odb
 final_inputs := flow/finish.tcl flow/rvt.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/eco.odb
 
-synth_settings := $(ARRAY_COLS) $(CLOCK_PERIOD) $(SYNTH_LIBS) $(DONT_USE)
-floorplan_settings := $(OUTLINE_WIDTH) $(UTILIZATION)
-detailed_route_settings := $(ROUTE_ITERATIONS)
+# libraries, views and rules of the kit that the stages read
+kit_inputs := $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) $(MACRO_LIB) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+	$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/liberty_suppressions.tcl
+rvt_inputs := $(SS_RVT_LIBS) $(TT_RVT_LIBS) $(FF_RVT_LIBS) $(RVT_LEF) $(PLATFORM_DIR)/rcx_patterns.rules
+$(foreach stage,scan floorplan pdn global_place place cts global_route detailed_route,$(eval $(stage)_inputs += $(kit_inputs)))
+final_inputs += $(kit_inputs) $(rvt_inputs)
+
+# settings and tool versions that change a stage's result
+YOSYS_VERSION := $(shell $(YOSYS) -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null) $(shell sha256sum $$(command -v openroad) 2>/dev/null | cut -c1-16)
+synth_settings := $(ARRAY_COLS) $(CLOCK_PERIOD) $(SYNTH_LIBS) $(DONT_USE) $(YOSYS_VERSION)
+openroad_settings := $(THREADS) $(DONT_USE) $(OPENROAD_VERSION)
+$(foreach stage,scan floorplan pdn global_place place cts global_route detailed_route final,$(eval $(stage)_settings += $(openroad_settings)))
+floorplan_settings += $(OUTLINE_WIDTH) $(UTILIZATION)
+detailed_route_settings += $(ROUTE_ITERATIONS)
 
 $(STAMP_DIR)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $($*_inputs); echo '$($*_settings)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# each stage that runs is listed with its thread count and commit
+BUILT_LIST := $(BUILD_DIR)/stages_built.txt
+define note_built
+	@echo "$(1) threads $(THREADS) commit $$(git rev-parse --short HEAD 2>/dev/null || echo none)$$(git status --porcelain 2>/dev/null | grep -q . && echo ' with local changes') $$(date -u +%Y-%m-%dT%H:%MZ)" >> $(BUILT_LIST)
+endef
 
 FORCE:
 
@@ -90,6 +109,7 @@ gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/synth.v: $(STAMP_DIR)/synth.hash
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(YOSYS) -c flow/synth.tcl > $(LOG_DIR)/synth.log 2>&1 || { tail -20 $(LOG_DIR)/synth.log; exit 1; }
+	$(call note_built,synth)
 	@grep -A3 "Chip area" $(BUILD_DIR)/reports/synth_stat.txt | head -3
 
 $(STAMP_DIR)/scan.hash: $(BUILD_DIR)/synth.v
@@ -105,11 +125,13 @@ $(STAMP_DIR)/final.hash: $(BUILD_DIR)/eco.odb
 $(BUILD_DIR)/%.odb: $(STAMP_DIR)/%.hash
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/$*.tcl > $(LOG_DIR)/$*.log 2>&1 || { tail -30 $(LOG_DIR)/$*.log; exit 1; }
+	$(call note_built,$*)
 
 # final.def and final.v come with the database
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/final.hash
 	@mkdir -p $(LOG_DIR) $(BUILD_DIR)/reports
 	$(OPENROAD) flow/finish.tcl > $(LOG_DIR)/finish.log 2>&1 || { tail -30 $(LOG_DIR)/finish.log; exit 1; }
+	$(call note_built,finish)
 
 $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v: $(BUILD_DIR)/final.odb
 
@@ -162,6 +184,36 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUIL
 
 clean-flow:
 	rm -rf $(BUILD_DIR)
+
+# checksums of every stage's result, for a release record and for comparing a rebuild with it
+STAGE_RESULTS := synth.v $(addsuffix .odb,$(filter-out synth finish,$(STAGES))) final.odb final.def final.v final.spef final.gds
+CHECKSUMS ?= runs/stage_checksums.txt
+
+.PHONY: stage-checksums compare-checksums compare-checksums-bad
+
+stage-checksums:
+	@cd $(BUILD_DIR) && for result in $(STAGE_RESULTS); do \
+		test -f $$result || { echo "$$result is missing"; exit 1; }; \
+		echo "$$(sha256sum < $$result | cut -c1-64) $$result"; \
+	done > stage_checksums.txt.tmp && mv stage_checksums.txt.tmp stage_checksums.txt
+	@cat $(BUILD_DIR)/stage_checksums.txt
+
+# the first stage whose result differs names where two builds part
+compare-checksums:
+	@test -s $(CHECKSUMS) || { echo "no checksums in $(CHECKSUMS)"; exit 1; }
+	@failed=0; while read -r sum result; do \
+		case "$$sum" in ''|'#'*) continue ;; esac; \
+		if [ ! -f $(BUILD_DIR)/$$result ]; then echo "MISSING $$result"; failed=1; \
+		elif [ "$$(sha256sum < $(BUILD_DIR)/$$result | cut -c1-64)" = "$$sum" ]; then echo "same    $$result"; \
+		else echo "DIFFERS $$result"; failed=1; fi; \
+	done < $(CHECKSUMS); \
+	[ $$failed = 0 ] && echo "every stage result equals $(CHECKSUMS)" || { echo "the build differs from $(CHECKSUMS)"; exit 1; }
+
+# the comparison must reject a record that the build does not match
+compare-checksums-bad:
+	@if $(MAKE) --no-print-directory compare-checksums CHECKSUMS=tests/cases/bad_stage_checksums.txt; then \
+		echo "compare-checksums accepted a wrong record"; exit 1; \
+	else echo "wrong record rejected"; fi
 
 # clock trees and Vt mix after the clock tree, and their rejection of a database without a tree
 CLOCKS_ODB ?= $(BUILD_DIR)/cts.odb

@@ -6,8 +6,9 @@ export ECO_HOLD_MARGIN
 ECO_ADD_CELLS ?= 0
 export ECO_ADD_CELLS
 
-eco_inputs := flow/eco.tcl flow/rvt.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb
-eco_settings := $(ROUTE_ITERATIONS) $(ECO_HOLD_MARGIN) $(ECO_ADD_CELLS)
+eco_inputs := flow/eco.tcl flow/rvt.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(BUILD_DIR)/detailed_route.odb \
+	$(kit_inputs) $(rvt_inputs)
+eco_settings := $(ROUTE_ITERATIONS) $(ECO_HOLD_MARGIN) $(ECO_ADD_CELLS) $(openroad_settings)
 
 .PHONY: eco
 

@@ -145,9 +145,7 @@ proc place_ports {patterns edge from to} {
   global block tech side notch_y
   set ports {}
   foreach pattern $patterns {
-    foreach port [lsort -dictionary [get_ports $pattern]] {
-      lappend ports [get_full_name $port]
-    }
+    lappend ports {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
   }
   if {$edge eq "west"} {
     set layer [$tech findLayer M4]

@@ -27,6 +27,7 @@ taskset -c "${CI_FUNCTION_CPUS:-8-14}" signoff run signoff/semeru_ssm.toml --onl
 function_pid=$!
 
 step flow make flow-ci THREADS="${CI_FLOW_THREADS:-8}" CPUS="${CI_FLOW_CPUS:-0-7}"
+step checksums-bad make compare-checksums-bad
 step early signoff run signoff/semeru_ssm.toml --early build/flow/global_place.odb --out build/signoff/ci-early
 step reset-four-state make bench-icarus-reset
 
