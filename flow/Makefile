@@ -192,10 +192,11 @@ CHECKSUMS ?= runs/stage_checksums.txt
 .PHONY: stage-checksums compare-checksums compare-checksums-bad
 
 stage-checksums:
-	@cd $(BUILD_DIR) && for result in $(STAGE_RESULTS); do \
+	@cd $(BUILD_DIR) && { echo "# written by make stage-checksums: sha256 of each stage's result, built at THREADS=$(THREADS)"; \
+	for result in $(STAGE_RESULTS); do \
 		test -f $$result || { echo "$$result is missing"; exit 1; }; \
 		echo "$$(sha256sum < $$result | cut -c1-64) $$result"; \
-	done > stage_checksums.txt.tmp && mv stage_checksums.txt.tmp stage_checksums.txt
+	done; } > stage_checksums.txt.tmp && mv stage_checksums.txt.tmp stage_checksums.txt
 	@cat $(BUILD_DIR)/stage_checksums.txt
 
 # the first stage whose result differs names where two builds part

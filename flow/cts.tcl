@@ -40,6 +40,31 @@ proc arrival {iterm} {
   return [get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# nominal arrival of a clock pin at each corner, the middle of its early and late arrivals
+proc corner_arrivals {iterm} {
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      dict lappend times [lindex [$path tag] 1] [expr {[$path arrival] * 1e12}]
+    }
+    $paths finish
+  }
+  return [dict map {corner values} $times {expr {([lindex $values 0] + [lindex $values end]) / 2}}]
+}
+
+proc corner_means {iterms} {
+  set sums {}
+  foreach iterm $iterms {
+    dict for {corner time} [corner_arrivals $iterm] {
+      dict lappend sums $corner $time
+    }
+  }
+  return [dict map {corner values} $sums {mean $values}]
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -237,17 +262,60 @@ proc leaf_groups {} {
   return $groups
 }
 
+# Registers that take data straight from an input port aim 10 ps early as well. Their hold is counted
+# from the mean arrival with 5% of derate on both clock paths, which cost about three buffers an input
+# when the group was delayed up to the target.
+proc port_fed_leaves {} {
+  set leaves {}
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL" && [$bterm getName] ne "scan_en"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+        set driver [driver_of [[$inst findITerm CLK] getNet]]
+        if {$driver ne "NULL"} {
+          dict set leaves [[$driver getInst] getName] 1
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
 update_timing
 set means [lsort -real [lmap {driver iterms} [leaf_groups] {mean [lmap iterm $iterms {arrival $iterm}]}]]
 set target [lindex $means [expr {int(0.9 * [llength $means])}]]
 puts [format "leaf groups %d, target %.1f ps" [llength $means] $target]
+set port_offset 10.0
+set port_leaves [port_fed_leaves]
+puts "leaf groups with input port registers: [dict size $port_leaves]"
 set delay_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set inserted 0
 for {set round 0} {$round < 6} {incr round} {
   set early 0
   foreach {driver iterms} [leaf_groups] {
     set inst [$block findInst $driver]
-    set goal [expr {[string match sram_clock_buffer_* $driver] ? $target - $sram_offset : $target}]
+    if {[string match sram_clock_buffer_* $driver]} {
+      set goal [expr {$target - $sram_offset}]
+    } elseif {[dict exists $port_leaves $driver]} {
+      set goal [expr {$target - $port_offset}]
+    } else {
+      set goal $target
+    }
     set error [expr {[mean [lmap iterm $iterms {arrival $iterm}]] - $goal}]
 
     if {$error >= -8.0} {
@@ -269,26 +337,109 @@ for {set round 0} {$round < 6} {incr round} {
   update_timing
 }
 puts "leaf groups balanced with $inserted delay buffers"
-report_arrivals sram [lmap sram $srams {$sram findITerm clk}]
-set clk_mean [report_arrivals clk [clock_pins clk]]
 
-# reg_clk delayed to the core clock's mean, by a chain spread along the register block
+# useful skew at the worst setup endpoints
+# The ungated register leaves come out of the builder's tree up to 14 ps above the mean, and they launch
+# the array's multiply and the prefix unit's 2^-x argument into gated groups that were balanced up to
+# the target from below. A group that captures paths more than 20 ps short gets one more delay buffer
+# when every path that it launches keeps twice that buffer's delay and 10 ps more than the captured
+# paths, and it is not later than the target, so that it ends no later than groups that the builder
+# left late.
+proc leaf_driver {pin} {
+  return [[[driver_of [[sta::sta_to_db_pin $pin] getNet]] getInst] getName]
+}
+
+set captures {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max -20] {
+  set endpoint [get_property $path endpoint]
+  if {[get_property $endpoint is_port]} {
+    continue
+  }
+  set pin [sta::find_pin [get_full_name [get_cells -of_objects $endpoint]]/CLK]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  set driver [leaf_driver $pin]
+  if {![dict exists $captures $driver]} {
+    dict set captures $driver [get_property $path slack]
+  }
+}
+set groups [leaf_groups]
+set skewed 0
+dict for {driver captured} $captures {
+  if {![dict exists $groups $driver] || [string match sram_clock_buffer_* $driver] || [dict exists $port_leaves $driver]} {
+    continue
+  }
+  set iterms [dict get $groups $driver]
+  if {[mean [lmap iterm $iterms {arrival $iterm}]] > $target} {
+    continue
+  }
+  set pins [lmap iterm $iterms {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set launched [lindex [find_timing_paths -path_delay max -from $pins -group_path_count 1] 0]
+  if {$launched ne "" && [get_property $launched slack] < $captured + 50.0} {
+    continue
+  }
+  buffer_ahead [clock_input [$block findInst $driver]] $delay_master clock_delay_$inserted
+  incr inserted
+  incr skewed
+}
+puts "useful skew: [dict size $captures] capturing groups under -20 ps, $skewed delayed by one buffer"
+detailed_placement
+update_timing
+report_arrivals sram [lmap sram $srams {$sram findITerm clk}]
+report_arrivals clk [clock_pins clk]
+
+# reg_clk delayed to the clk registers that exchange data with it, by a chain spread along the register block
 # Buffers a few microns apart keep the chain's wires short and alike, so that its delay holds once routed.
-# It aims a little early, since routed wires come out slower than the placement estimate.
-set reg_offset 8.0
+# A chain of BUFx4f, whose delay falls from SS to FF by more than that of clk's tree, came 19 ps earlier
+# against clk at FF than at SS, so that either the paths from reg_clk into clk or those the other way
+# needed hold at one of the corners. BUFx12f links scale like the tree (0.61 of their SS delay at FF,
+# against 0.62 for clk and 0.57 for BUFx4f), and the chain aims at the middle of the two corners.
+set crossing {}
+foreach {from to side} {clk reg_clk startpoint reg_clk clk endpoint} {
+  foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                  -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+    set pin [get_property $path $side]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set clock_pin [sta::find_pin [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+      dict set crossing [sta::sta_to_db_pin $clock_pin] 1
+    }
+  }
+}
+set crossing [dict keys $crossing]
+set crossing_means [corner_means $crossing]
+puts [format "clk registers exchanging data with reg_clk: %d, mean %.1f ps at SS, %.1f ps at FF" \
+  [llength $crossing] [dict get $crossing_means ss] [dict get $crossing_means ff]]
+
+proc reg_clk_offsets {} {
+  global crossing_means
+  set means [corner_means [clock_pins reg_clk]]
+  return [list [expr {[dict get $means ss] - [dict get $crossing_means ss]}] \
+    [expr {[dict get $means ff] - [dict get $crossing_means ff]}]]
+}
+
 set root_buffer [[lindex [[[$block findBTerm reg_clk] getNet] getITerms] 0] getInst]
 set chain_net [[$root_buffer findITerm Y] getNet]
 lassign [$root_buffer getLocation] x0 y0
 set die [$block getDieArea]
 set direction [expr {2 * $y0 > [$die yMin] + [$die yMax] ? -1 : 1}]
+set link_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set link_ss 17.0
+set link_ff 10.0
 set chain {}
 for {set round 0} {$round < 6} {incr round} {
-  set shortfall [expr {$clk_mean - $reg_offset - [report_arrivals reg_clk [clock_pins reg_clk]]}]
-  if {$shortfall < 10.0} {
+  lassign [reg_clk_offsets] offset_ss offset_ff
+  puts [format "reg_clk chain of %d: %+.1f ps at SS, %+.1f ps at FF from the exchanging registers" \
+    [llength $chain] $offset_ss $offset_ff]
+  set count [expr {int(round(-($offset_ss + $offset_ff) / ($link_ss + $link_ff)))}]
+  if {$count <= 0} {
     break
   }
-  for {set step 0} {$step < max(1, int($shortfall / 20.0))} {incr step} {
-    set buffer [odb::dbInst_create $block $delay_master reg_clk_delay_[llength $chain]]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [odb::dbInst_create $block $link_master reg_clk_delay_[llength $chain]]
     set net [odb::dbNet_create $block reg_clk_delay_net_[llength $chain]]
     $net setSigType CLOCK
     foreach iterm [lmap iterm [$chain_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] {
@@ -310,6 +461,11 @@ for {set round 0} {$round < 6} {incr round} {
     incr index
   }
   update_timing
+
+  # the delay of a link as measured, for the next round
+  lassign [reg_clk_offsets] next_ss next_ff
+  set link_ss [expr {($next_ss - $offset_ss) / $count}]
+  set link_ff [expr {($next_ff - $offset_ff) / $count}]
 }
 puts "reg_clk delayed by [llength $chain] buffers"
 

@@ -293,8 +293,10 @@ report_slack eco_vt_swap
 # branch uses is swapped to SLVT, so that the register is clocked earlier, and one that only the
 # launching register's branch uses is swapped to regular Vt. A swap stays only if it shortens the hold
 # shortfall of the whole block by 0.5 ps or more and costs no setup. In the shortfall a negative slack
-# counts eleven times, so that outright misses are mended first. The root buffers at the clock
-# ports are left alone, since they move every register and the port budgets with them.
+# counts eleven times, so that outright misses are mended first. Cells that clock more than 64 registers
+# are left alone, since they move a whole branch and the port budgets with it: swaps of the reg_clk
+# chain to SLVT, which serves every register of that clock, once pulled reg_clk 26 ps ahead of clk to
+# gain a few picoseconds on a handful of paths.
 proc hold_shortfall {} {
   global corners hold_margin
   set total 0.0
@@ -331,6 +333,25 @@ proc clock_cells {pin} {
   return [lrange $cells 0 end-1]
 }
 
+# registers below a clock cell, through buffers, inverters and clock gates
+proc clocked_registers {name} {
+  set count 0
+  set outputs [list [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction == output"]]]
+  while {[llength $outputs]} {
+    set outputs [lassign $outputs net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      if {[regexp {^(BUF|INV|ICG)} $master]} {
+        lappend outputs [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+      } elseif {[incr count] > 64} {
+        return $count
+      }
+    }
+  }
+  return $count
+}
+
 proc swap_vt {name vt} {
   set inst [get_cells $name]
   set old [get_property $inst ref_name]
@@ -351,19 +372,29 @@ set shortfall [hold_shortfall]
 # Path objects do not survive a change of the netlist, so the clock cells of every short path are
 # listed before the first swap.
 set trials {}
+set shared {}
+set checked {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
                   -group_path_count 1000 -endpoint_path_count 1] {
     set capture [clock_cells [get_property $path endpoint_clock_pin]]
     set start [get_property [lindex [get_property $path points] 0] pin]
     set launch [expr {[get_property $start is_port] ? {} : [clock_cells $start]}]
+    foreach name [concat $capture $launch] {
+      if {![dict exists $checked $name]} {
+        dict set checked $name 1
+        if {[clocked_registers $name] > 64} {
+          dict set shared $name 1
+        }
+      }
+    }
     foreach name $capture {
-      if {$name ni $launch} {
+      if {$name ni $launch && ![dict exists $shared $name]} {
         dict set trials $name SL
       }
     }
     foreach name $launch {
-      if {$name ni $capture && ![dict exists $trials $name]} {
+      if {$name ni $capture && ![dict exists $trials $name] && ![dict exists $shared $name]} {
         dict set trials $name R
       }
     }
@@ -389,7 +420,7 @@ dict for {name vt} $trials {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
   }
 }
-puts "eco: $clock_swaps clock cells swapped"
+puts "eco: $clock_swaps clock cells swapped, [dict size $shared] cells that clock more than 64 registers left alone"
 report_slack eco_clock_swap
 
 # clk spread at its registers

@@ -337,7 +337,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$split} {
     detailed_placement
   }
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 
   # the placement estimate clears the nets that the edits marked, which the routed one leaves (EST-0104)
   estimate_parasitics -placement
@@ -353,7 +353,7 @@ repair_design
 repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
@@ -362,7 +362,7 @@ set split [split_slow_nets]
 if {$split} {
   detailed_placement
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -placement
 estimate_parasitics -global_routing
 
@@ -374,7 +374,12 @@ repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+global_route -end_incremental -allow_congestion
+
+# An incremental route reroutes only the nets that a repair touched, around all the others. After the
+# first repair of a placement whose first route had no overflow, one ended with congestion (GRT-0116),
+# so the repaired cells are routed again from scratch, and this route must end without overflow.
+global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
 
 repair_antennas -iterations 5
 check_antennas

@@ -2,7 +2,8 @@
 # Stitched by location before the tree was built, a chain passes from one leaf's flops to another's at
 # almost every step, and each pass to a later leaf costs hold buffers on the shift path. Within each
 # chain, the flops on one leaf now follow each other, in the order in which the chain first reached
-# their leaf. Chains keep their lengths, ends and lockup latches.
+# their leaf, and the latest clocked at FF come first, so that no step within a leaf shifts into a later
+# clock. Chains keep their lengths, ends and lockup latches.
 
 proc input_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -112,7 +113,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set previous [[[lindex $members 0] findITerm SI] getNet]
   set reordered {}
   dict for {leaf insts} $order {
-    foreach inst $insts {
+    set timed [lmap inst $insts {list [dict get [corner_arrivals [$inst findITerm CLK]] ff] $inst}]
+    foreach entry [lsort -real -decreasing -index 0 $timed] {
+      set inst [lindex $entry 1]
       set input [$inst findITerm SI]
       if {[$input getNet] ne $previous} {
         $input disconnect
