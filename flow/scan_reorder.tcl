@@ -1,9 +1,11 @@
 # scan chains reordered by clock leaf
 # Stitched by location before the tree was built, a chain passes from one leaf's flops to another's at
 # almost every step, and each pass to a later leaf costs hold buffers on the shift path. Within each
-# chain, the flops on one leaf now follow each other, in the order in which the chain first reached
-# their leaf, and the latest clocked at FF come first, so that no step within a leaf shifts into a later
-# clock. Chains keep their lengths, ends and lockup latches.
+# chain, the flops on one leaf now follow each other, and the latest clocked at FF come first. The
+# leaves follow the tree, so that a step from one leaf to the next mostly joins two branches of one
+# parent: below the point where two clock paths part, each carries 5% of derate that the reconvergence
+# credit does not return, about 20 ps at FF for branches that part at a clock gate, against a
+# clock-to-output of about 35 ps. Chains keep their lengths, ends and lockup latches.
 
 proc input_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -72,6 +74,32 @@ proc port_only_input {name} {
   return $load
 }
 
+# clock cells from the root down to the driver of a net
+proc tree_path {net} {
+  set path {}
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
 # every functional input keeps its net
 set functional {}
 foreach inst [$block getInsts] {
@@ -110,9 +138,11 @@ for {set chain 0} {$chain < 16} {incr chain} {
   foreach inst $members {
     dict lappend order [[$inst findITerm CLK] getNet] $inst
   }
+  set leaves [lmap net [dict keys $order] {list [join [tree_path $net] /] $net}]
   set previous [[[lindex $members 0] findITerm SI] getNet]
   set reordered {}
-  dict for {leaf insts} $order {
+  foreach leaf [lsort -index 0 $leaves] {
+    set insts [dict get $order [lindex $leaf 1]]
     set timed [lmap inst $insts {list [dict get [corner_arrivals [$inst findITerm CLK]] ff] $inst}]
     foreach entry [lsort -real -decreasing -index 0 $timed] {
       set inst [lindex $entry 1]
