@@ -486,7 +486,9 @@ Scan
 
 The block is full scan, with every flop except the four reset synchronizer
 flops on one of 16 chains from ``scan_in[k]`` to ``scan_out[k]``. The chains
-are stitched by location after placement.
+are stitched by location after placement. After the clock tree is built, each
+chain keeps the flops of one clock leaf together and visits the leaves in the
+order of the tree, so that a shift step between leaves joins nearby branches.
 
 .. list-table::
    :header-rows: 1

@@ -674,12 +674,16 @@ reset. What each reset does at the ports is given in *Semeru-SSM ports and
 registers*, section Resets.
 
 The clock tree of ``reg_clk`` is balanced to the insertion delay of ``clk`` at
-the registers that exchange data between the domains. The macros' clock pins
+the registers that exchange data between the domains, at SS and at FF. Its
+delay chain is built of the tree's own buffer (``BUFx12f``), whose delay falls
+from SS to FF in about the same ratio as that of ``clk``'s tree (0.61 against
+0.62), so that the balance holds at both corners. The macros' clock pins
 are on the core clock's tree, on the branch that also feeds the clock gates,
 and not on a tree of their own. Hung on the nearest leaf of the ungated flops
 instead, the north-row SRAMs would get about 100 um of leaf wire. Delay buffers
-go in ahead of any clock gate whose registers arrive more than 10 ps before the
-mean insertion delay of ``clk``, for at most eight rounds.
+go in ahead of every leaf driver whose registers arrive more than 8 ps before a
+high quantile of the leaf groups, and one more ahead of a group that captures
+the worst setup paths when the paths that it launches can spare it.
 
 
 Timing targets

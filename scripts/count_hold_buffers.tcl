@@ -73,7 +73,34 @@ proc chain_source {inst} {
   return ""
 }
 
-set counts [dict create sram 0 scan_shift 0 clk_to_reg_clk 0 port 0 other 0]
+# registers and macros on the reg_clk tree, by name
+set reg_clk_cells {}
+set nets [list [[$block findBTerm reg_clk] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } else {
+      dict set reg_clk_cells [$inst getName] 1
+    }
+  }
+}
+
+proc on_reg_clk {entry} {
+  global reg_clk_cells
+  return [dict exists $reg_clk_cells [lindex [split $entry /] end]]
+}
+
+set counts [dict create sram 0 scan_shift 0 between_clocks 0 port 0 other 0]
 set total 0
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
@@ -88,8 +115,8 @@ foreach inst [$block getInsts] {
     set class sram
   } elseif {[lsearch -glob $loads SDF*/SI/*] >= 0 || [lsearch -glob $loads DLL*/D/scan_lockup*] >= 0} {
     set class scan_shift
-  } elseif {[lsearch -glob $loads */u_regs.*] >= 0 || [string match */u_regs.* $source]} {
-    set class clk_to_reg_clk
+  } elseif {[llength [lsearch -all -inline -not [lmap load $loads {on_reg_clk $load}] [on_reg_clk $source]]]} {
+    set class between_clocks
   } else {
     set class other
   }
