@@ -316,6 +316,10 @@ global_route -congestion_report_file $reports/congestion.rpt -allow_congestion -
 
 # repair with routed parasitics, at every corner
 # Hold keeps 10 ps in hand, which the routed database's own repair then trims against extracted parasitics.
+# An incremental route reroutes only the nets that a repair touched, around all the others, and on one
+# placement the route after the first repair ended with overflow (GRT-0116) that the later rounds
+# cleared. Only the last incremental route must end without overflow; a full route of the repaired
+# cells in its place cost 15 ps of setup against the repairs' own estimate.
 estimate_parasitics -global_routing
 report_stage global_route_unrepaired
 
@@ -374,12 +378,7 @@ repair_timing -setup -repair_tns 50 -max_utilization 75
 repair_timing -hold -hold_margin 10 -max_utilization 75 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -allow_congestion
-
-# An incremental route reroutes only the nets that a repair touched, around all the others. After the
-# first repair of a placement whose first route had no overflow, one ended with congestion (GRT-0116),
-# so the repaired cells are routed again from scratch, and this route must end without overflow.
-global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 repair_antennas -iterations 5
 check_antennas
