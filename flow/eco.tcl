@@ -424,44 +424,83 @@ puts "eco: $clock_swaps clock cells swapped, [dict size $shared] cells that cloc
 report_slack eco_clock_swap
 
 # clk spread at its registers
-# The block's own limit is 60 ps between the earliest and the latest register of clk. Extraction can
-# widen the spread of the tree by several picoseconds over its estimate, so the leaf buffers of
-# registers outside a window of 57 ps around the middle take a faster Vt (late registers) or regular
-# Vt (early ones). A swap is kept when it brings registers into the window and costs no setup or hold.
+# The block's own limit is 60 ps between the earliest and the latest register of clk, at every corner.
+# Extraction can widen the spread of the tree by several picoseconds over its estimate, so the leaf
+# buffers of registers outside a window of 57 ps around the middle, at SS or at FF, take a faster Vt
+# (late registers) or regular Vt (early ones). A swap is kept when it brings registers into the windows
+# and costs no setup or hold.
 set spread_window 57.0
+set spread_corners {ss ff}
 
+# late arrival of every clk register at each of the spread corners
 proc clk_arrivals {} {
+  global spread_corners
   set arrivals {}
   foreach pin [all_registers -clock clk -clock_pins] {
-    lappend arrivals $pin [get_property $pin arrival_max_rise]
+    set times {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      set corner [lindex [$path tag] 1]
+      set time [expr {[$path arrival] * 1e12}]
+      if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+        dict set times $corner $time
+      }
+    }
+    $paths finish
+    lappend arrivals $pin [lmap corner $spread_corners {dict get $times $corner}]
   }
   return $arrivals
 }
 
-proc spread_excess {arrivals low high} {
+proc corner_values {arrivals index} {
+  return [lmap {pin times} $arrivals {lindex $times $index}]
+}
+
+proc spread_excess {arrivals windows} {
   set excess 0.0
-  foreach {pin arrival} $arrivals {
-    set excess [expr {$excess + max(0.0, $arrival - $high) + max(0.0, $low - $arrival)}]
+  foreach {pin times} $arrivals {
+    foreach arrival $times {low high} $windows {
+      set excess [expr {$excess + max(0.0, $arrival - $high) + max(0.0, $low - $arrival)}]
+    }
   }
   return $excess
 }
 
+proc report_spread {arrivals} {
+  global spread_corners
+  set text {}
+  foreach corner $spread_corners index {0 1} {
+    set values [corner_values $arrivals $index]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set latest [tcl::mathfunc::max {*}$values]
+    lappend text [format "%s %.1f to %.1f ps, spread %.1f ps" $corner $earliest $latest [expr {$latest - $earliest}]]
+  }
+  return [join $text {; }]
+}
+
 set arrivals [clk_arrivals]
-set values [dict values $arrivals]
-set earliest [tcl::mathfunc::min {*}$values]
-set latest [tcl::mathfunc::max {*}$values]
-set window_low [expr {($earliest + $latest - $spread_window) / 2.0}]
-set window_high [expr {$window_low + $spread_window}]
-puts [format "eco: clk registers %.1f to %.1f ps, spread %.1f ps" $earliest $latest [expr {$latest - $earliest}]]
+set windows {}
+foreach index {0 1} {
+  set values [corner_values $arrivals $index]
+  set low [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values] - $spread_window) / 2.0}]
+  lappend windows [list $low [expr {$low + $spread_window}]]
+}
+puts "eco: clk registers [report_spread $arrivals]"
 
 set trials {}
 foreach depth {0 1} {
-  foreach {pin arrival} $arrivals {
-    if {$arrival > $window_high} {
-      set vt SL
-    } elseif {$arrival < $window_low} {
-      set vt R
-    } else {
+  foreach {pin times} $arrivals {
+    set vt ""
+    foreach arrival $times window $windows {
+      lassign $window low high
+      if {$vt eq "" && $arrival > $high} {
+        set vt SL
+      } elseif {$vt eq "" && $arrival < $low} {
+        set vt R
+      }
+    }
+    if {$vt eq ""} {
       continue
     }
     set name [lindex [clock_cells $pin] $depth]
@@ -471,7 +510,8 @@ foreach depth {0 1} {
   }
 }
 
-set excess [spread_excess $arrivals $window_low $window_high]
+set flat_windows [concat {*}$windows]
+set excess [spread_excess $arrivals $flat_windows]
 set spread_swaps 0
 dict for {name vt} $trials {
   if {$excess == 0} {
@@ -481,7 +521,7 @@ dict for {name vt} $trials {
   if {$old eq ""} {
     continue
   }
-  set trial [spread_excess [clk_arrivals] $window_low $window_high]
+  set trial [spread_excess [clk_arrivals] $flat_windows]
   set trial_shortfall [hold_shortfall]
   if {$trial < $excess && [worst_setup] >= $setup_floor && $trial_shortfall <= $shortfall + 0.5} {
     puts [format "eco: clock cell %s from %s to %s, spread excess %.1f to %.1f ps" \
@@ -493,10 +533,7 @@ dict for {name vt} $trials {
     replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
   }
 }
-set values [dict values [clk_arrivals]]
-puts [format "eco: %d clock cells swapped for spread, clk registers %.1f to %.1f ps, spread %.1f ps" \
-  $spread_swaps [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-  [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+puts "eco: $spread_swaps clock cells swapped for spread, clk registers [report_spread [clk_arrivals]]"
 report_slack eco_clock_spread
 
 # slew, setup and hold still missing
