@@ -2,17 +2,17 @@ name,figure,value
 semeru_ssm,bench_array_cols,2
 semeru_ssm,bench_chunk_cycles,21504
 semeru_ssm,bench_handoff_cycles,-9
-semeru_ssm,cell_area_um2,12224.7
+semeru_ssm,cell_area_um2,12039.7
 semeru_ssm,chunk_cycles_at_four_columns,10752
 semeru_ssm,core_area_um2,59575
 semeru_ssm,die_area_um2,61702.6
 semeru_ssm,excepted_endpoints,16
 semeru_ssm,exceptions,6
-semeru_ssm,hold_slack_ns,0.005009
+semeru_ssm,hold_slack_ns,0.00504
 semeru_ssm,max_delays_ns,0.943
 semeru_ssm,period_ns,0.943
-semeru_ssm,power_mw,88.1287
-semeru_ssm,setup_slack_ns,0.002259
+semeru_ssm,power_mw,88.6529
+semeru_ssm,setup_slack_ns,0.001003
 semeru_ssm,synth_cells,67008
-semeru_ssm,timed_endpoints,56370
-semeru_ssm,wire_length_um,609597
+semeru_ssm,timed_endpoints,56358
+semeru_ssm,wire_length_um,618635
