@@ -9,8 +9,8 @@ block's function, ports and registers are specified in *Semeru-SSM
 specification* and *Semeru-SSM ports and registers*. These notes give what the
 top level sees at the block's edge and what it must provide.
 
-Figures marked *release* come from the sign-off of release 1.1 (*Sign-off of
-release 1.1* in the run records, commit e67f86f, which gave SIGNOFF PASS).
+Figures marked *release* come from the sign-off of release 1.2 (*Sign-off of
+release 1.2* in the run records, commit 28110ad, which gave SIGNOFF PASS).
 Figures marked *views* come from the hand-off views written from that run's
 database and SPEF (``make views``), and their comparison with the block
 (``make views-compare``).
@@ -53,8 +53,8 @@ clock-to-output tables are indexed by the load that the top puts on the pin,
 and their setup and hold arcs are single values at the pin. The SDC files lose
 the comments that give the reasons for the timing exceptions.
 
-``write_timing_model`` keeps only the latest arrival at each output, which lies
-up to 158.0 ps after the earliest one at SS and 84.5 ps at FF (both on
+``write_timing_model`` keeps only the latest arrival at each output, which can
+lie well after the earliest one (release 1.1: 158.0 ps at SS and 84.5 ps at FF on
 ``s_axis_tready``). With one Liberty file per corner the top's hold checks
 beyond the block would be optimistic by that much, so the ``_min`` models carry
 each output's earliest arrival and must be read for min analysis.
@@ -170,18 +170,18 @@ pad layer is free.
      - VDD
      - VSS
    * - static drop inside the block
-     - 1.21% (8.5 mV)
+     - 1.24% (8.7 mV)
      - 0.89% (6.2 mV)
    * - share of the 3% left to the top's grid
-     - 1.79% (12.5 mV)
+     - 1.76% (12.3 mV)
      - 2.11% (14.8 mV)
 
 The block's drop is measured from its M9 pins held at the supply, with the
 workload's activity and 4 mW in each of the nine SRAM macros, and its worst
-point on VDD is on the grid at (82, 246) um, by the north edge of the west arm,
+point on VDD is at (21, 246) um, by the north edge of the west arm,
 and on VSS at ``u_state1``. The drop of the top's grid up to those pins
 adds to it, so the top's grid may drop no more than the second row up to any of
-the block's pins. The block draws 88.1 mW at TT on the workload (*release*), of
+the block's pins. The block draws 88.7 mW at TT on the workload (*release*), of
 which 63.2 mW is counted in the macros. Both the power and the drop rest on the
 4 mW per macro and on the SRAM's typical-only view, and are estimates.
 
@@ -229,20 +229,20 @@ clock at the top.
      - 2.9 fF
      - *views*
    * - ``clk`` pin to its sinks, earliest to latest
-     - 324 to 401 ps
-     - 195 to 252 ps
+     - 320 to 388 ps
+     - 196 to 250 ps
      - *views*
    * - ``reg_clk`` pin to its sinks, earliest to latest
-     - 348 to 368 ps
-     - 200 to 212 ps
+     - 353 to 371 ps
+     - 218 to 229 ps
      - *views*
    * - mean arrival at the registers of ``clk``
-     - 372.5 ps
-     - 232.4 ps
+     - 362.5 ps
+     - 228.0 ps
      - *release*
    * - mean arrival at the registers of ``reg_clk``
-     - 372.4 ps
-     - 212.9 ps
+     - 376.2 ps
+     - 229.8 ps
      - *release*
 
 The insertion delays are the Liberty models' clock tree arcs, without on-chip
@@ -250,7 +250,7 @@ variation. The mean arrivals are sign-off's, each register taken midway between
 its early and late arrival, and the port budgets below are counted from them.
 The top's tree is balanced against these arrivals: its own registers that talk
 to the block must see the clock when the block's registers do. The mean arrival
-of ``reg_clk`` lies 0.1 ps before that of ``clk`` at SS and 19.5 ps before it at
+of ``reg_clk`` lies 13.7 ps after that of ``clk`` at SS and 1.8 ps after it at
 FF (*release*), within the 30 ps that the project's clock check allows.
 
 
@@ -362,25 +362,25 @@ pin.
      - Setup, FF
      - Hold, FF
    * - ``s_axis`` inputs
-     - 76.7
-     - 260.5
-     - 7.3
-     - 172.2
+     - 62.9
+     - 244.2
+     - -0.8
+     - 171.4
    * - ``m_axis_tready``
-     - 93.4
-     - 294.0
-     - 35.7
-     - 181.3
+     - 98.1
+     - 262.2
+     - 36.3
+     - 165.6
    * - ``s_axil`` inputs
-     - 20.9
-     - 280.0
-     - -0.7
-     - 166.5
+     - 41.9
+     - 282.7
+     - -12.3
+     - 181.3
    * - ``scan_in``
-     - -169.7
-     - 309.4
-     - -103.5
-     - 188.0
+     - -142.3
+     - 285.1
+     - -78.2
+     - 179.4
 
 .. list-table::
    :header-rows: 1
@@ -392,31 +392,32 @@ pin.
      - Latest, FF
      - Earliest, FF
    * - ``s_axis_tready``
-     - 506.6
-     - 474.0
-     - 298.2
-     - 281.3
+     - 494.9
+     - 459.9
+     - 298.8
+     - 275.4
    * - ``m_axis`` outputs
-     - 680.1
-     - 438.1
-     - 397.8
-     - 263.3
+     - 640.3
+     - 437.4
+     - 407.1
+     - 265.8
    * - ``s_axil`` outputs
-     - 563.2
-     - 453.6
-     - 312.9
-     - 257.1
+     - 570.3
+     - 459.0
+     - 331.9
+     - 274.2
    * - ``scan_out``
-     - 658.5
-     - 484.0
-     - 391.6
-     - 287.6
+     - 666.8
+     - 494.5
+     - 391.8
+     - 293.9
 
 Within its own constraints the block leaves the hold margins below at its
 ports (``make views-margins`` on the database and SPEF of the release, one
 corner a session). Every port meets hold. The smallest margins are on the scan
-inputs' first flops (``scan_in[12]`` at 5.9 ps at FF in ``func`` and
-``scan_in[3]`` at 6.3 ps at FF in ``shift``).
+inputs' first flops in ``func`` (``scan_in[7]`` at 5.7 ps at SS and
+``scan_in[6]`` at 5.1 ps at FF) and on the register bus inputs at FF
+(``s_axil_awaddr[7]`` at 8.8 ps).
 
 .. list-table::
    :header-rows: 1
@@ -428,56 +429,56 @@ inputs' first flops (``scan_in[12]`` at 5.9 ps at FF in ``func`` and
      - ``shift`` SS
      - ``shift`` FF
    * - ``s_axis`` inputs
-     - 35.9
-     - 15.1
-     - 41.4
-     - 13.3
+     - 43.9
+     - 10.0
+     - 47.4
+     - 12.9
    * - ``m_axis_tready``
-     - 26.2
-     - 15.3
-     - 31.7
-     - 13.6
+     - 53.3
+     - 26.4
+     - 56.8
+     - 23.7
    * - ``s_axil`` inputs
-     - 24.7
-     - 8.7
-     - 24.7
-     - 8.7
+     - 25.2
+     - 8.8
+     - 25.2
+     - 8.8
    * - ``scan_in``
-     - 7.0
-     - 5.9
-     - 12.5
-     - 6.3
+     - 5.7
+     - 5.1
+     - 75.4
+     - 14.7
    * - ``s_axis_tready``
-     - 114.8
-     - 50.7
-     - 109.3
-     - 52.5
+     - 111.4
+     - 51.0
+     - 108.0
+     - 53.7
    * - ``m_axis`` outputs
-     - 80.1
-     - 33.2
-     - 160.1
-     - 79.2
+     - 88.4
+     - 40.9
+     - 238.1
+     - 116.5
    * - ``s_axil`` outputs
-     - 91.1
-     - 44.4
-     - 91.1
-     - 44.4
+     - 92.5
+     - 44.7
+     - 92.5
+     - 44.7
    * - ``scan_out``
-     - 128.9
-     - 59.6
-     - 172.9
-     - 87.3
+     - 157.6
+     - 78.1
+     - 154.2
+     - 80.8
 
-The input margins at FF are 9 to 15 ps, so the top's clock must not
+The functional input margins at FF are 9 to 26 ps, so the top's clock must not
 reach the registers that drive the block's inputs earlier than the block's mean
 arrival.
 
 ``make views-compare`` times the block and its Liberty models alike at each
 corner, with ideal clock edges, 0 ps external delays and 5 fF loads, and
 requires every port's setup and hold slack to agree within 5 ps. On the views
-of the release the worst differences were 0.01 ps on the inputs, 1.45 ps on
-the functional outputs (``m_axis_tvalid``) and 2.17 ps on ``scan_out[4]`` at
-SS, since the model tables the clock-to-output arc by load while the block
+of the release the worst differences were 0.01 ps on the inputs, 1.71 ps on
+the functional outputs (``m_axis_tvalid``) and 4.66 ps on ``scan_out[4]`` at
+FF, since the model tables the clock-to-output arc by load while the block
 times the 5 fF load directly. The LEF matched the DEF on all 410 pins.
 
 

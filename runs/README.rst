@@ -453,6 +453,60 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 24,865
+   * - `rebuild_release_1_1`_
+     - 2
+     - clock tree before repair, rebuilt placement (pins in name order), 0f0d9d1
+     - -86.0
+     - -8,224
+     - -50.0 (FF, before repair)
+     - not estimated
+     - 
+     - 
+   * - `rebuild_release_1_1`_
+     - 2
+     - global route, 0f0d9d1 (first route)
+     - 0.0
+     - 0
+     - +10.0 (flow margin)
+     - 0
+     - 
+     - 
+   * - `signoff_release_1_2`_
+     - 2
+     - clock tree, 801b467, after repair
+     - +0.0
+     - 0
+     - +5.0 (flow margin), 1,316 hold buffers
+     - not estimated
+     - 
+     - 
+   * - `signoff_release_1_2`_
+     - 2
+     - global route, 2edf655
+     - 0.0
+     - 0
+     - +10.0 (flow margin), 2,124 hold buffers in all
+     - 0
+     - 
+     - 
+   * - `signoff_release_1_2`_
+     - 2
+     - detailed route and repair by Vt swap
+     - +1.0 (extracted, flow)
+     - 
+     - +5.9 (SS), +5.0 (FF), extracted, flow
+     - 
+     - 0 (router)
+     - 
+   * - `signoff_release_1_2`_
+     - 2
+     - make signoff from empty, record; release 1.2, commit 28110ad, SIGNOFF PASS
+     - +1.0
+     - 0
+     - +5.7 (SS), +5.0 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,680
 
 .. _first_synthesis: first_synthesis.rst
 .. _placement_four_columns: placement_four_columns.rst
@@ -475,3 +529,5 @@ an SRAM rest on its typical-only view and are estimates.
 .. _signoff_release: signoff_release.rst
 .. _global_route_slew_margin: global_route_slew_margin.rst
 .. _signoff_release_1_1: signoff_release_1_1.rst
+.. _rebuild_release_1_1: rebuild_release_1_1.rst
+.. _signoff_release_1_2: signoff_release_1_2.rst
