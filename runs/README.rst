@@ -500,7 +500,7 @@ an SRAM rest on its typical-only view and are estimates.
      - 
    * - `signoff_release_1_2`_
      - 2
-     - make signoff from empty, record; release 1.2, commit 28110ad, SIGNOFF PASS
+     - make signoff from empty, record; release bars on release 1.2, commit 28110ad, SIGNOFF PASS
      - +1.0
      - 0
      - +5.7 (SS), +5.0 (FF)

@@ -84,7 +84,13 @@ rebuilt nothing and compared the committed figures::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS semeru_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Both runs ended with the project's own checks passing: the scan shift through
+``signoff run signoff/semeru_ssm.toml --release -j 13`` then ran in the same
+clone at commit 28110ad, on the same build folder, under the release bars::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS semeru_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The two ``make signoff`` runs ended with the project's own checks passing: the scan shift through
 all 16 chains of ``final.v`` (957 cycles at 5 ns, 0 of 16 chains failed), the
 four-state reset run (control outputs known for 64 cycles after reset), the
 floorplan check on ``eco.odb`` (0 failed) and the clock and SLVT check::
