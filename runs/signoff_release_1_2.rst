@@ -45,9 +45,12 @@ found every stage through global routing byte-equal::
     MISSING detailed_route.odb
     the build differs from runs/stage_checksums.txt
 
-Its detailed routing was not run in this session, because the router's
+Its detailed routing waited for the sign-off runs, because the router's
 36.6 GB peak does not fit beside a sign-off run (25.3 GB peak) in the
-machine's 47 GB, so the stages from detailed routing on have been built once.
+machine's 47 GB. It then started from the byte-equal global route and gave the
+same violation counts in its first two iterations (29,093 and 4,760), but it
+had not ended when this record was written, so the stages from detailed
+routing on have been compared only that far.
 
 The router reached zero violations in its sixth iteration, in 65 minutes::
 
