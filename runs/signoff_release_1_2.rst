@@ -47,10 +47,21 @@ found every stage through global routing byte-equal::
 
 Its detailed routing waited for the sign-off runs, because the router's
 36.6 GB peak does not fit beside a sign-off run (25.3 GB peak) in the
-machine's 47 GB. It then started from the byte-equal global route and gave the
-same violation counts in its first two iterations (29,093 and 4,760), but it
-had not ended when this record was written, so the stages from detailed
-routing on have been compared only that far.
+machine's 47 GB. ``make gds`` then finished it, and ``make compare-checksums``
+found every database, the DEF and the netlist equal::
+
+    same    detailed_route.odb
+    same    eco.odb
+    same    final.odb
+    same    final.def
+    same    final.v
+    DIFFERS final.spef
+    DIFFERS final.gds
+
+The SPEF differs only in its ``*DATE`` line, and the GDS in 1,140 bytes, the
+time stamps that the stream writer puts in the library and cell records. The
+two builds are therefore the same layout, but the checksums of those two files
+cannot match between runs as written, so the comparison still fails on them.
 
 The router reached zero violations in its sixth iteration, in 65 minutes::
 
