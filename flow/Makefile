@@ -191,21 +191,23 @@ CHECKSUMS ?= runs/stage_checksums.txt
 
 .PHONY: stage-checksums compare-checksums compare-checksums-bad
 
-stage-checksums:
-	@cd $(BUILD_DIR) && { echo "# written by make stage-checksums: sha256 of each stage's result, built at THREADS=$(THREADS)"; \
+# scripts/result_checksum.py leaves out the SPEF's date line and the GDS time stamps
+stage-checksums: scripts/result_checksum.py
+	@{ echo "# written by make stage-checksums: sha256 of each stage's result, built at THREADS=$(THREADS), without the SPEF date and GDS time stamps"; \
 	for result in $(STAGE_RESULTS); do \
-		test -f $$result || { echo "$$result is missing"; exit 1; }; \
-		echo "$$(sha256sum < $$result | cut -c1-64) $$result"; \
-	done; } > stage_checksums.txt.tmp && mv stage_checksums.txt.tmp stage_checksums.txt
+		test -f $(BUILD_DIR)/$$result || { echo "$$result is missing"; exit 1; }; \
+		sum=$$($(PYTHON_EXE) scripts/result_checksum.py $(BUILD_DIR)/$$result | cut -c1-64) || exit 1; \
+		echo "$$sum $$result"; \
+	done; } > $(BUILD_DIR)/stage_checksums.txt.tmp && mv $(BUILD_DIR)/stage_checksums.txt.tmp $(BUILD_DIR)/stage_checksums.txt
 	@cat $(BUILD_DIR)/stage_checksums.txt
 
 # the first stage whose result differs names where two builds part
-compare-checksums:
+compare-checksums: scripts/result_checksum.py
 	@test -s $(CHECKSUMS) || { echo "no checksums in $(CHECKSUMS)"; exit 1; }
 	@failed=0; while read -r sum result; do \
 		case "$$sum" in ''|'#'*) continue ;; esac; \
 		if [ ! -f $(BUILD_DIR)/$$result ]; then echo "MISSING $$result"; failed=1; \
-		elif [ "$$(sha256sum < $(BUILD_DIR)/$$result | cut -c1-64)" = "$$sum" ]; then echo "same    $$result"; \
+		elif [ "$$($(PYTHON_EXE) scripts/result_checksum.py $(BUILD_DIR)/$$result | cut -c1-64)" = "$$sum" ]; then echo "same    $$result"; \
 		else echo "DIFFERS $$result"; failed=1; fi; \
 	done < $(CHECKSUMS); \
 	[ $$failed = 0 ] && echo "every stage result equals $(CHECKSUMS)" || { echo "the build differs from $(CHECKSUMS)"; exit 1; }

@@ -61,7 +61,26 @@ found every database, the DEF and the netlist equal::
 The SPEF differs only in its ``*DATE`` line, and the GDS in 1,140 bytes, the
 time stamps that the stream writer puts in the library and cell records. The
 two builds are therefore the same layout, but the checksums of those two files
-cannot match between runs as written, so the comparison still fails on them.
+could not match between runs as written.
+
+``scripts/result_checksum.py`` now gives the checksum of every result for
+``make stage-checksums`` and ``compare-checksums``. It leaves out the SPEF's
+``*DATE`` line and zeroes the 24 bytes of time stamps in each BGNLIB and BGNSTR
+record of the GDS, and hashes every other file whole, so the checksums of the
+databases, the DEF and the netlist are unchanged. The release's record was
+written again from its build folder, which changed only the lines of
+``final.spef`` and ``final.gds``, and the second build then matched it in every
+result::
+
+    same    final.v
+    same    final.spef
+    same    final.gds
+    every stage result equals runs/stage_checksums.txt
+
+A copy of the second build's GDS with one bit changed outside the time stamps,
+and of its SPEF with one capacitance changed, failed the comparison
+(``DIFFERS final.spef``, ``DIFFERS final.gds``). Two builds from empty on one
+machine at 13 threads thus give the same stage checksums.
 
 The router reached zero violations in its sixth iteration, in 65 minutes::
 
