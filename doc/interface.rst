@@ -368,7 +368,7 @@ byte addresses. The port has no protection signals.
      - ``STATUS``
      - mixed
      - [0] ``BUSY`` RO, [1] ``TAG_ERROR`` W1C, [2] ``DISCARD`` W1C,
-       [3] ``HANDOFF_VALID`` RO
+       [3] ``HANDOFF_VALID`` RO, [9:4] saturation flags W1C
      - 0
      - core
    * - 0x0C
@@ -440,6 +440,11 @@ The fields are:
   resynchronization, and cleared by writing 1.
 - ``HANDOFF_VALID``: at least one handoff has been counted since the core reset
   or ``CLEAR_STATS``. ``HANDOFF_CYCLES`` reads 0 until then.
+- Saturation flags, added in release 1.3: set when a value of their result
+  saturates, as defined in *Semeru-SSM specification*, section Saturation
+  flags, and cleared by writing 1 or by the core reset. Nothing else clears
+  them, neither ``CLEAR_STATS`` nor the register reset. Bits [7:4] lie in byte
+  lane 0 and bits [9:8] in byte lane 1.
 - ``SHIFT_*``: the requantization shifts, 0 to 63, whose use is given in
   *Semeru-SSM specification*, section Requantization.
 - ``CHUNK_CYCLES``: the largest number of cycles from the first operand of a
@@ -454,6 +459,39 @@ The fields are:
   two consecutive 32-token chunks of a sequence is the first chunk's time plus
   the handoff between them.
 - ``CHUNKS``: incremented when a chunk's last increment value leaves the array.
+
+.. list-table:: Saturation flags in ``STATUS``
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Bit
+     - Name
+     - Result
+     - Shift
+   * - 4
+     - ``SAT_SCORE``
+     - S, 16 bits
+     - ``SHIFT_SCORE``
+   * - 5
+     - ``SAT_KEY``
+     - Kw, 16 bits
+     - ``SHIFT_KEY``
+   * - 6
+     - ``SAT_STATE``
+     - Hq, 16 bits
+     - ``SHIFT_STATE``
+   * - 7
+     - ``SAT_CARRY``
+     - Cs, 32 bits
+     - ``SHIFT_CARRY``
+   * - 8
+     - ``SAT_OUT``
+     - O, 16 bits
+     - ``SHIFT_OUT``
+   * - 9
+     - ``SAT_UPDATE``
+     - H', 32 bits
+     - fixed at 16
 
 
 Register port behaviour
@@ -473,9 +511,9 @@ lane strobe is low is left unchanged, and a W1C or ``CLEAR_STATS`` bit takes
 effect only with its lane strobe high.
 
 The core domain's values are read directly, and a read returns the value held
-before the edge at which it is sampled. ``TAG_ERROR``, ``DISCARD`` and
-``CLEAR_STATS`` reach the core as levels held for the ``reg_clk`` cycle after the
-accepted write, which is two ``clk`` cycles.
+before the edge at which it is sampled. ``TAG_ERROR``, ``DISCARD``, the
+saturation flags and ``CLEAR_STATS`` reach the core as levels held for the
+``reg_clk`` cycle after the accepted write, which is two ``clk`` cycles.
 
 
 Resets
@@ -494,7 +532,8 @@ transfer completes. A valid held by the block before the reset is withdrawn.
      - Effect
    * - ``rst_n`` alone
      - Both buffer halves become free, tiles in flight are dropped, the output
-       FIFO is emptied, ``STATUS`` and the statistics are cleared, and the input
+       FIFO is emptied, ``STATUS`` with its saturation flags and the statistics
+       are cleared, and the input
        enters SYNC. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
        registers keep their values and stay accessible, and reads of core
        values return their reset values. An output sequence cut by the reset
@@ -505,7 +544,8 @@ transfer completes. A valid held by the block before the reset is withdrawn.
        receives no response, and a write accepted before the reset is overwritten
        by the reset value. The core keeps running with the values already copied
        into its halves, and the reset values take effect from the next accepted
-       sequence start. ``STATUS`` and the statistics are not affected.
+       sequence start. ``STATUS``, its saturation flags included, and the
+       statistics are not affected.
    * - both
      - both of the above
 
@@ -541,6 +581,13 @@ Requests that meet
        acts in both ``clk`` cycles of the ``reg_clk`` cycle after the write, so
        a bit set in the first of them is cleared again in the second, and a bit
        set in the second stays set.
+   * - a saturation flag cleared by W1C and set by a saturating value
+     - As for ``TAG_ERROR``: a set and a clear in the same ``clk`` cycle leave
+       the flag set. The clear acts in both ``clk`` cycles of the ``reg_clk``
+       cycle after the write, and a flag is set at the second ``clk`` edge after
+       its value leaves the requantizer.
+   * - ``CLEAR_STATS`` and a saturation flag
+     - The flag is not affected.
    * - ``CLEAR_STATS`` and an update of a statistic or of ``HANDOFF_VALID``
      - The clear wins. It acts in both ``clk`` cycles of the ``reg_clk`` cycle
        after the write, and an update in either of them is lost. ``CHUNKS``
@@ -558,7 +605,8 @@ Requests that meet
    * - register reset and a later sequence start
      - The sequence takes the reset values unless new values are written first.
    * - register reset while a clear level is held
-     - The order is free. The clear may or may not take effect.
+     - The order is free. The clear, of a saturation flag too, may or may not
+       take effect.
    * - core reset and ``CLEAR_STATS``
      - The statistics are cleared either way.
    * - input stream write and compute read on a Q, K or V macro

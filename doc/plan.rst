@@ -235,6 +235,28 @@ unsigned multiplies (49 bits) and, for the weighted keys, as 8-bit signed by
 17-bit unsigned multiplies.
 
 
+Saturation flags
+~~~~~~~~~~~~~~~~
+
+Release 1.3 adds one sticky flag in ``STATUS`` for each result of the table
+above, so that the shifts chosen for a head can be checked. A value saturates
+when rne(x, s) lies outside the signed range of the result's width before it is
+clamped, and any saturating value of a result sets that result's flag. For H'
+the range applies to the sum, which is clamped at 32 bits, and a sequence's
+last chunk counts too, although its state is never read. Masked scores
+(j > i) and the Hq of a sequence's first chunk are zero and never set a flag,
+and neither do tokens missing from a short last chunk, whose values are zero.
+A value that rounds onto a limit does not saturate (rne(-65537, 1) is -32768),
+and one that rounds past it does (rne(65535, 1) is 32768, clamped to 32767).
+
+A value leaves its requantizer at the rising edge of ``clk`` at which the
+result register behind the clamp takes it: the combine lane's result register
+for S, Cs, O and H', the weighted-key write word for Kw, and the row-edge
+register for Hq. Its flag is set at the second rising edge of ``clk`` after that
+one, so a read of ``STATUS`` sampled at the third edge or later returns it. The
+flags add no stage to the array, the state loop or the handoff.
+
+
 Accumulator widths and state growth
 -----------------------------------
 
