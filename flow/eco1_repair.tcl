@@ -1,0 +1,176 @@
+source flow/setup.tcl
+source flow/rvt.tcl
+source flow/eco_route.tcl
+source flow/eco1_route.tcl
+
+set ::clock_tree_built 1
+set eco $::env(ECO_BUILD)
+set eco_reports $eco/reports
+read_libraries
+read_rvt_libraries {ss tt ff}
+read_db $eco/eco1_patched.odb
+read_rvt_cells
+set block [ord::get_db_block]
+set db [ord::get_db]
+set corners [sta::scenes]
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $eco/eco1_patched.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+
+# cells that the patch made or rewired
+set eco_cells {}
+set listing [open $eco_reports/eco1_cells.txt]
+while {[gets $listing line] >= 0} {
+  lassign $line kind name
+  if {$kind ne "removed"} {
+    dict set eco_cells $name $kind
+  }
+}
+close $listing
+
+proc touches_eco {path} {
+  global eco_cells
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [dict exists $eco_cells [get_full_name [get_cells -of_objects $pin]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_paths {delay corner slack} {
+  set found {}
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max $slack \
+                  -group_path_count 10000 -endpoint_path_count 1] {
+    if {[touches_eco $path]} {
+      lappend found $path
+    }
+  }
+  return $found
+}
+
+proc report_eco_slack {name} {
+  global corners
+  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack] 0] slack]
+  puts [format "eco1 %s: setup ss %.1f ps" $name $setup]
+  foreach corner $corners {
+    set hold [get_property [lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
+    puts [format "eco1 %s: hold %s %.1f ps" $name $corner $hold]
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -scenes ss -slack_max 100 -group_path_count 5000 -endpoint_path_count 1] {
+    if {[touches_eco $path]} {
+      set worst [get_property $path slack]
+      break
+    }
+  }
+  puts "eco1 $name: worst setup through patched cells at ss [expr {$worst eq "" ? "above 100 ps" : [format %.1f $worst]}]"
+}
+
+report_eco_slack before
+
+# setup through patched cells, by a faster Vt of the added cells only
+set setup_margin 2.0
+for {set round 1} {$round <= 4} {incr round} {
+  set count 0
+  foreach path [eco_paths max ss $setup_margin] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      if {[dict exists $eco_cells $name] && [dict get $eco_cells $name] eq "added"
+          && [regexp {^(.*)_ASAP7_75t_L$} [get_property $inst ref_name] -> base]} {
+        set fast [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+        if {[llength $fast]} {
+          replace_cell $inst [lindex $fast 0]
+          incr count
+        }
+      }
+    }
+  }
+  puts "eco1: setup round $round, $count added cells to SLVT"
+  if {!$count} {
+    break
+  }
+}
+
+# hold through patched cells, by delay buffers ahead of the capturing pin
+# Only paths that the patch made or rewired are repaired, so that no start cell is touched. Each round
+# puts one regular-Vt buffer in front of every capturing pin short of the margin at some corner.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set buffers {}
+set changed_nets {}
+for {set round 1} {$round <= 8} {incr round} {
+  set pins {}
+  foreach corner $corners {
+    foreach path [eco_paths min $corner $hold_margin] {
+      set end [get_property [lindex [get_property $path points] end] pin]
+      if {![get_property $end is_port]} {
+        dict set pins [get_full_name $end] 1
+      }
+    }
+  }
+  foreach name [dict keys $pins] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      error "eco1: no pin $name"
+    }
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $buffer_master "eco1_hold_[expr {[llength $buffers] + 1}]"]
+    set output [odb::dbNet_create $block "eco1_hold_net_[expr {[llength $buffers] + 1}]"]
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    dict set eco_cells [$buffer getName] added
+    dict set changed_nets [$net getName] $net
+    dict set changed_nets [$output getName] $output
+  }
+  puts "eco1: hold round $round, [dict size $pins] capturing pins buffered"
+  if {![dict size $pins]} {
+    break
+  }
+}
+
+if {[llength $buffers]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -instances [lmap inst $buffers {get_cells [$inst getName]}] -left 2 -right 2
+  detailed_placement
+  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  set_layers_and_cells
+  set names [eco_route_names $eco/eco1_repair_route_extra.txt [dict keys $changed_nets]]
+  eco_unroute $names
+  eco_route_or_note $names $eco/eco1_repair_route_extra.txt
+}
+puts "eco1: [llength $buffers] hold buffers added"
+report_eco_slack after
+
+set listing [open $eco_reports/eco1_hold_cells.txt w]
+foreach inst $buffers {
+  puts $listing "added [$inst getName] [[$inst getMaster] getName]"
+}
+close $listing
+
+write_db $eco/eco.odb.tmp
+file rename -force $eco/eco.odb.tmp $eco/eco.odb
