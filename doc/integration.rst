@@ -16,6 +16,53 @@ database and SPEF (``make views``), and their comparison with the block
 (``make views-compare``).
 
 
+Release 1.3
+===========
+
+Release 1.3 adds six sticky saturation flags to ``STATUS`` as a functional ECO
+on the routed database of release 1.2 (*ECO 1: saturation flags* in the run
+records). Ports, pins, outline, supply straps and the clock trees are those of
+release 1.2, and so is the abstract LEF, which the ECO's views reproduce byte
+for byte. Its hand-off views lie under ``build/eco1/flow/views`` and are built
+by ``make eco1-views``.
+
+.. list-table:: Register changes
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Change
+   * - 0x08
+     - ``STATUS``
+     - bits [9:4] ``SAT_SCORE``, ``SAT_KEY``, ``SAT_STATE``, ``SAT_CARRY``,
+       ``SAT_OUT``, ``SAT_UPDATE``, W1C, cleared by the core reset only; bits
+       [3:0] unchanged
+
+Software that wrote 1 to ``STATUS`` bits other than ``TAG_ERROR`` and
+``DISCARD`` to clear those two now also clears the flags that it hits, since
+bits [9:4] were read-only zeros before.
+
+.. list-table:: Scan in release 1.3
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Value
+   * - chains
+     - 16, 13,296 flops in all
+   * - length
+     - 831 flops on every chain
+   * - ``reg_clk`` flops
+     - 95, at the start of chain 0
+   * - lockup latches
+     - one, in chain 0, as in release 1.2
+
+The 36 new flops are stitched behind flops of their own clock. Four flops of
+``clk`` moved from chain 0 to other chains, so that the six new ``reg_clk``
+flops, which only chain 0 can take, leave every chain at the same length.
+
+
 Hand-off views
 ==============
 

@@ -66,6 +66,10 @@ proc patch_net {name} {
   return [dict get $nets $name]
 }
 
+proc input_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
 proc touch {net} {
   global touched
   if {$net ne "NULL" && ![$net isSpecial]} {
@@ -73,7 +77,10 @@ proc touch {net} {
   }
 }
 
+# The cone reads release nets through buffers of its own, so that the loads of the release's paths
+# change by one buffer input each.
 set added {}
+set isolated {}
 set tie_count 0
 foreach entry $sources {
   lassign $entry name kind first second
@@ -83,7 +90,7 @@ foreach entry $sources {
       if {$bterm eq "NULL"} {
         error "eco1: no port $first"
       }
-      dict set nets $name [$bterm getNet]
+      lappend isolated [$bterm getNet] [patch_net $name]
     }
     cell {
       set inst [$block findInst [db_name $first]]
@@ -97,10 +104,18 @@ foreach entry $sources {
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [patch_net $name]
+        set net [odb::dbNet_create $block "eco1_net_[incr net_count]"]
         $iterm connect $net
       }
-      dict set nets $name $net
+      lappend isolated $net [patch_net $name]
+    }
+    gate {
+      # a release gate that the patched netlist also has
+      set inst [$block findInst [db_name $first]]
+      if {$inst eq "NULL" || [$inst findITerm $second] eq "NULL" || [[$inst findITerm $second] getNet] eq "NULL"} {
+        error "eco1: release gate $first/$second is not in the start database"
+      }
+      lappend isolated [[$inst findITerm $second] getNet] [patch_net $name]
     }
     const {
       set master [$db findMaster [expr {$first ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
@@ -155,14 +170,28 @@ foreach entry $cone_cells {
   }
   lappend added $inst
 }
+set isolation_count 0
+set isolation_buffers {}
+foreach {net patch} $isolated {
+  set loads [llength [input_loads $patch]]
+  set master BUFx2_ASAP7_75t_L
+  foreach {limit size} {6 BUFx4_ASAP7_75t_L 12 BUFx6f_ASAP7_75t_L 24 BUFx10_ASAP7_75t_L} {
+    if {$loads > $limit} {
+      set master $size
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $master] "eco1_isolation_[incr isolation_count]"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $patch
+  lappend added $buffer
+  lappend isolation_buffers $buffer
+  touch $net
+}
 dict for {name net} $nets {
   touch $net
 }
 
 # logic that the changed registers no longer read
-proc input_loads {net} {
-  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
 
 set removed {}
 set queue $old_inputs
@@ -206,8 +235,26 @@ proc pin_point {iterm} {
   return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
 
+# isolation buffers sit beside the driver of the net that they read
+proc driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [pin_point $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
 set fixed_points {}
 foreach inst $added {
+  if {[lsearch -exact $isolation_buffers $inst] >= 0} {
+    dict set fixed_points $inst [list [driver_point [[$inst findITerm A] getNet]]]
+    continue
+  }
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -246,6 +293,10 @@ for {set round 0} {$round < 30} {incr round} {
   set next {}
   foreach inst $added {
     set points [dict get $fixed_points $inst]
+    if {[lsearch -exact $isolation_buffers $inst] >= 0} {
+      dict set next $inst [dict get $place $inst]
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -570,6 +621,20 @@ dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {
 close $chain_report
 
 global_connect
+
+# every net of the patch has a driver
+set undriven {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getBTerms]] || ![llength [input_loads $net]]} {
+    continue
+  }
+  if {![llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]} {
+    lappend undriven [$net getName]
+  }
+}
+if {[llength $undriven]} {
+  error "eco1: [llength $undriven] nets have loads and no driver, such as [lrange $undriven 0 4]"
+}
 
 # what the patch changed, for the repair and the record
 set changed_names [lmap entry $registers {expr {[lindex $entry 2] eq "changed" ? [db_name [lindex $entry 0]] : [continue]}}]

@@ -159,8 +159,8 @@ for port, direction in new_ports.items():
 
 # gates of the patched netlist that the release's netlist already has
 # A gate whose inputs are release nets and whose kind and inputs equal a release gate's is that gate,
-# so its output is taken from the database rather than copied. Synthesis of the unchanged logic repeats,
-# so most of a new register's cone that reads existing logic ends on such gates.
+# so its output is taken from the database rather than copied. Buffers are left out, since the flow
+# removes the synthesis buffers before placement.
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d")
 
 
@@ -200,7 +200,7 @@ def match(net):
         if is_register(master) or master.startswith("fakeram") or master.startswith("ICG"):
             if name in old_cells and old_cells[name][0] == master:
                 result = old_cells[name][1].get(pin)
-        elif master not in TIES:
+        elif master not in TIES and not master.startswith("BUF"):
             inputs = [(input, match(pins[input])) for input in data_inputs(master, pins)]
             if all(mapped is not None for input, mapped in inputs):
                 found = old_index.get(input_key(master, inputs))
@@ -208,18 +208,6 @@ def match(net):
                     result = found[1].get(pin)
     matched[net] = result
     return result
-
-
-# Synthesis buffers the patched logic's high-fanout nets, and the database has its own repair, so
-# the cone is copied without buffers.
-def resolve(net):
-    while net in drivers:
-        name, pin = drivers[net]
-        master, pins = new_cells[name]
-        if not master.startswith("BUF"):
-            break
-        net = pins["A"]
-    return net
 
 
 # the fan-in cone of every new and changed register, up to release nets, registers, ports, macros and ties
@@ -230,7 +218,6 @@ reused = 0
 
 def collect(net):
     global reused
-    net = resolve(net)
     if net in sources:
         return
     if net in new_ports:
@@ -249,7 +236,7 @@ def collect(net):
     old_net = match(net)
     if old_net is not None:
         old_name, old_pin = old_drivers[old_net]
-        sources[net] = ("cell", old_name, old_pin)
+        sources[net] = ("gate", old_name, old_pin)
         reused += 1
         return
     if name in cone:
@@ -284,15 +271,14 @@ with open(arguments.out, "w") as stream:
         master, pins = new_cells[name]
         kind, source = clock_source(name)
         stream.write("register {%s} %s new %s {%s} {%s} {%s}\n" % (
-            name, master, kind, source, resolve(pins["D"]), pins.get("QN", "")))
+            name, master, kind, source, pins["D"], pins.get("QN", "")))
     for name in changed:
         master, pins = new_cells[name]
-        stream.write("register {%s} %s changed - - {%s} {%s}\n" % (name, master, resolve(pins["D"]), pins.get("QN", "")))
+        stream.write("register {%s} %s changed - - {%s} {%s}\n" % (name, master, pins["D"], pins.get("QN", "")))
     for net, source in sorted(sources.items()):
         stream.write("source {%s} %s\n" % (net, " ".join("{%s}" % part for part in source)))
     for name, (master, pins) in sorted(cone.items()):
-        outputs = output_pins(master, pins)
-        connections = " ".join("%s {%s}" % (pin, net if pin in outputs else resolve(net)) for pin, net in sorted(pins.items()))
+        connections = " ".join("%s {%s}" % (pin, net) for pin, net in sorted(pins.items()))
         stream.write("cell {%s} %s %s\n" % (name, master, connections))
 
 print(f"eco1_cones: {len(added)} new registers, {len(changed)} changed registers, {len(cone)} cone cells, "

@@ -25,7 +25,8 @@ set listing [open $eco_reports/eco1_cells.txt]
 while {[gets $listing line] >= 0} {
   lassign $line kind name
   if {$kind ne "removed"} {
-    dict set eco_cells $name $kind
+    # timing reports name cells without the database's escapes
+    dict set eco_cells [string map {\\ ""} $name] $kind
   }
 }
 close $listing
@@ -74,6 +75,7 @@ report_eco_slack before
 
 # setup through patched cells, by a faster Vt of the added cells only
 set setup_margin 2.0
+set hold_margin $::env(ECO_HOLD_MARGIN)
 for {set round 1} {$round <= 4} {incr round} {
   set count 0
   foreach path [eco_paths max ss $setup_margin] {
@@ -100,17 +102,63 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# hold through patched cells, by delay buffers ahead of the capturing pin
-# Only paths that the patch made or rewired are repaired, so that no start cell is touched. Each round
-# puts one regular-Vt buffer in front of every capturing pin short of the margin at some corner.
-set hold_margin $::env(ECO_HOLD_MARGIN)
+# setup of the release's paths that the new loads slowed
+# A release net that the cone reads drives one more buffer input, which cost a few picoseconds on
+# paths that had 1 ps to spare. Their L cells take SLVT and their regular-Vt cells L, as the release's
+# repair does, where the cell's outputs keep the hold margin and 10 ps more. The cells keep their pins.
+set setup_floor 1.0
+set swapped_start {}
+for {set round 1} {$round <= 4} {incr round} {
+  set candidates {}
+  foreach path [find_timing_paths -path_delay max -scenes ss -slack_max $setup_floor -group_path_count 1000 \
+                  -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set inst [get_cells -of_objects $pin]
+        dict set candidates [get_full_name $inst] $inst
+      }
+    }
+  }
+  set count 0
+  dict for {name inst} $candidates {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} [get_property $inst ref_name] -> base from]} {
+      continue
+    }
+    set fast [get_lib_cells -quiet */${base}_ASAP7_75t_[expr {$from eq "L" ? "SL" : "L"}]]
+    if {![llength $fast]} {
+      continue
+    }
+    set hold [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $inst -filter "direction == output"] {
+      get_property $pin slack_min
+    }]]
+    if {$hold >= $hold_margin + 10} {
+      if {![dict exists $eco_cells $name]} {
+        lappend swapped_start $name
+      }
+      replace_cell $inst [lindex $fast 0]
+      incr count
+    }
+  }
+  puts "eco1: release setup round $round, $count of [dict size $candidates] cells on paths under $setup_floor ps to a faster Vt"
+  if {!$count} {
+    break
+  }
+}
+puts "eco1: [llength [lsort -unique $swapped_start]] start cells swapped to a faster Vt"
+
+# hold by delay buffers ahead of the capturing pin
+# Besides the paths that the patch made or rewired, release paths lose hold where a new flop loads
+# their leaf of the clock tree (one path from 5.0 to 2.5 ps at FF), so every capturing pin short of
+# the margin at some corner gets one regular-Vt buffer a round. No start cell changes.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set buffers {}
 set changed_nets {}
 for {set round 1} {$round <= 8} {incr round} {
   set pins {}
   foreach corner $corners {
-    foreach path [eco_paths min $corner $hold_margin] {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+                    -group_path_count 10000 -endpoint_path_count 1] {
       set end [get_property [lindex [get_property $path points] end] pin]
       if {![get_property $end is_port]} {
         dict set pins [get_full_name $end] 1
@@ -118,8 +166,8 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   foreach name [dict keys $pins] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    set owner [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$owner eq "NULL" || [set iterm [$owner findITerm [file tail $name]]] eq "NULL"} {
       error "eco1: no pin $name"
     }
     set net [$iterm getNet]

@@ -56,7 +56,54 @@ plusargs = ["+test=flag_score", "+test=flag_key", "+test=flag_state", "+test=fla
 timescale = "1ns/1ps"
 
 # the ECO on release 1.2's routed database
+# The exceptions are the cells that build/eco1/flow/reports/eco1_cells.txt lists: the 29 cells of the
+# old STATUS read path that the patched read logic leaves without loads (24 gates and 5 hold buffers),
+# and the 36 new flops, which hang on existing leaves of the trees.
 [frozen]
 start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the signed-off routed database of release 1.2"
+except = [
+    "_103198_", "_103199_", "_103200_", "_103201_", "_103202_", "_103203_",
+    "_103204_", "_103205_", "_103206_", "_103207_", "_103208_", "_103209_",
+    "_103210_", "_103214_", "_103218_", "_103219_", "_103220_", "_103221_",
+    "_103222_", "_103223_", "_103224_", "_103225_", "_103226_", "_103227_",
+    "hold20193", "hold20194", "hold20232", "hold20289", "hold20290",
+    "carry_saturation_reg", "clear_saturation[0]_reg", "clear_saturation[1]_reg",
+    "clear_saturation[2]_reg", "clear_saturation[3]_reg", "clear_saturation[4]_reg",
+    "clear_saturation[5]_reg", "key_saturation_reg", "out_saturation_reg",
+    "saturation[0]_reg", "saturation[1]_reg", "saturation[2]_reg",
+    "saturation[3]_reg", "saturation[4]_reg", "saturation[5]_reg",
+    "score_saturation_reg", "state_saturation_reg", "u_combine.g_lane[0].u_lane.saturation_reg",
+    "u_combine.g_lane[1].u_lane.saturation_reg", "u_combine.round_control[21]_reg", "u_combine.round_control[22]_reg",
+    "u_combine.round_control[23]_reg", "u_combine.round_control[24]_reg", "u_combine.u_weighted_key.feature_saturation[0]_reg",
+    "u_combine.u_weighted_key.feature_saturation[1]_reg", "u_combine.u_weighted_key.feature_saturation[2]_reg", "u_combine.u_weighted_key.feature_saturation[3]_reg",
+    "u_combine.update_saturation_reg", "u_operand_net.row_saturation[0]_reg", "u_operand_net.row_saturation[1]_reg",
+    "u_operand_net.row_saturation[2]_reg", "u_operand_net.row_saturation[3]_reg", "u_operand_net.row_saturation[4]_reg",
+    "u_operand_net.row_saturation[5]_reg", "u_operand_net.row_saturation[6]_reg", "u_operand_net.row_saturation[7]_reg",
+]
+reason = "a functional ECO on the signed-off routed database of release 1.2: the cells of the old read path of STATUS[9:4] are removed, and the new flag, detection, clear and control flops join the clock trees on existing leaves"
+
+# size of the ECO, from the patch
+# Added: 673 cone cells and 36 flops from the patched netlist, one isolation buffer for each of the 400
+# release nets that the cones read, and 60 hold buffers. Removed: the 29 cells of the old read path of
+# STATUS[9:4]. Resized: 94 start cells that took a faster Vt for the one more load on their paths.
+# Rerouted: the 2,681 nets of the patch's routing and the 104 of the hold repair's.
+[[goal]]
+figure = "cells_added"
+max = 1169
+
+[[goal]]
+figure = "cells_removed"
+max = 29
+
+[[goal]]
+figure = "cells_resized"
+max = 94
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2785
