@@ -26,6 +26,8 @@ $(ECO_SRC)/patched.txt: $(ECO_DIR)/stamps/src.hash
 	@cat $@
 
 # the ECO's flow, on release 1.2's routed database as make rebuilds it
+# A stage whose routing ends on held nets runs again from its start with those nets added. The list
+# is kept while it is newer than the stage's inputs, so an interrupted stage resumes at its last list.
 ECO_FLOW := $(ECO_DIR)/flow
 ECO_START := build/flow/final.odb
 ECO_HOLD_MARGIN ?= 5
@@ -68,14 +70,14 @@ $(ECO_FLOW)/cones.txt: $(ECO_STAMPS)/eco1_cones.hash
 $(ECO_STAMPS)/eco1_patch.hash: $(ECO_FLOW)/cones.txt
 $(ECO_FLOW)/eco1_patched.odb: $(ECO_STAMPS)/eco1_patch.hash
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
-	@rm -f $(ECO_FLOW)/eco1_route_extra.txt
-	@for attempt in 1 2 3 4; do \
+	@[ $(ECO_FLOW)/eco1_route_extra.txt -nt $(ECO_STAMPS)/eco1_patch.hash ] || rm -f $(ECO_FLOW)/eco1_route_extra.txt
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 		echo "$(ECO_ENV) $(OPENROAD) flow/eco1.tcl (attempt $$attempt)"; \
 		$(ECO_ENV) $(OPENROAD) flow/eco1.tcl > $(ECO_LOGS)/eco1_patch_$$attempt.log 2>&1; status=$$?; \
 		grep -e "^eco1:" -e "^eco_route:" $(ECO_LOGS)/eco1_patch_$$attempt.log; \
 		[ $$status = 0 ] && exit 0; \
 		[ $$status = 3 ] || { tail -30 $(ECO_LOGS)/eco1_patch_$$attempt.log; exit 1; }; \
-	done; echo "eco1: routing not clean after 4 attempts"; exit 1
+	done; echo "eco1: routing not clean after 8 attempts"; exit 1
 
 $(ECO_STAMPS)/eco1_extract.hash: $(ECO_FLOW)/eco1_patched.odb
 $(ECO_FLOW)/eco1_patched.spef: $(ECO_STAMPS)/eco1_extract.hash
@@ -84,14 +86,14 @@ $(ECO_FLOW)/eco1_patched.spef: $(ECO_STAMPS)/eco1_extract.hash
 
 $(ECO_STAMPS)/eco1_repair.hash: $(ECO_FLOW)/eco1_patched.odb $(ECO_FLOW)/eco1_patched.spef
 $(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/eco1_repair.hash
-	@rm -f $(ECO_FLOW)/eco1_repair_route_extra.txt
-	@for attempt in 1 2 3 4; do \
+	@[ $(ECO_FLOW)/eco1_repair_route_extra.txt -nt $(ECO_STAMPS)/eco1_repair.hash ] || rm -f $(ECO_FLOW)/eco1_repair_route_extra.txt
+	@for attempt in 1 2 3 4 5 6 7 8; do \
 		echo "$(ECO_ENV) $(OPENROAD) flow/eco1_repair.tcl (attempt $$attempt)"; \
 		$(ECO_ENV) $(OPENROAD) flow/eco1_repair.tcl > $(ECO_LOGS)/eco1_repair_$$attempt.log 2>&1; status=$$?; \
 		grep -e "^eco1" -e "^eco_route:" $(ECO_LOGS)/eco1_repair_$$attempt.log; \
 		[ $$status = 0 ] && exit 0; \
 		[ $$status = 3 ] || { tail -30 $(ECO_LOGS)/eco1_repair_$$attempt.log; exit 1; }; \
-	done; echo "eco1: routing not clean after 4 attempts"; exit 1
+	done; echo "eco1: routing not clean after 8 attempts"; exit 1
 
 # fill, netlist, DEF and parasitics by the release's finishing script
 eco1_finish_inputs = flow/finish.tcl flow/rvt.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(ECO_FLOW)/eco.odb \
