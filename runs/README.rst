@@ -507,8 +507,28 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 24,680
+   * - `eco_route_trace`_
+     - 2
+     - routing of 12 and 14 changed nets on a copy of release 1.2
+     - 
+     - 
+     - 
+     - 
+     - 931 (stock router), 0 (held nets)
+     - 
+   * - `eco1_release_1_3`_
+     - 2
+     - ECO 1 on release 1.2's routed database, make eco1-signoff, SIGNOFF FAIL (routing, drc, electrical)
+     - +2.4
+     - 0
+     - +9.9 (SS), +5.2 (FF)
+     - 
+     - 467 corner-spacing markers (routing check)
+     - 24,794
 
 .. _first_synthesis: first_synthesis.rst
+.. _eco_route_trace: eco_route_trace.rst
+.. _eco1_release_1_3: eco1_release_1_3.rst
 .. _placement_four_columns: placement_four_columns.rst
 .. _placement_two_columns: placement_two_columns.rst
 .. _clock_tree_first: clock_tree_first.rst

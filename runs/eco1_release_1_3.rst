@@ -47,7 +47,7 @@ Routing
 -------
 
 The changed nets were routed with every other net held as special wiring
-(*Routing of an ECO's changed nets on the routed database*). The first run
+(*Routing of an ECO's changed nets on the routed database*). An earlier run
 routed only the nets whose pins changed and ended its first iteration with
 4,057 markers, most of them shorts and end-of-line spacing on M2 at the new
 cells' pins. The new cells stand where fill was, under M2 wires that passed
@@ -55,51 +55,64 @@ over it, and those held wires left their pins unreachable. Every held net with
 an M1, V1 or M2 shape over a new cell is therefore routed with the changed
 ones::
 
-    eco1: 1080 held nets cross the new cells on M1 and M2
-    eco_route: 2679 nets to route, 77239 held
-    eco_route: 10 violations remain; held nets on the markers: _036967_ net15460
-    eco_route: 2681 nets routed in 12.5 min, 0 violations, 0 other nets changed
+    eco1: 1167 held nets cross the new cells on M1 and M2
+    eco_route: 2804 nets to route, 77135 held
+    eco_route: 12 violations remain; held nets on the markers: _036967_ net16914 net12074
+    eco_route: 2807 nets routed in 12.9 min, 0 violations, 0 other nets changed
 
-The second attempt, a new session from the start database with the two nets
-on the markers added, routed clean. No other net's wiring changed.
+The second attempt, a new session from the start database with the three
+nets on the markers added, routed clean, and no other net's wiring changed.
+The router peaked at 29.1 GB, against 36.6 GB for the block's full route.
 
 Timing and repair
 -----------------
 
-With the cone's synthesis buffers dropped and the cone reading the release
-nets directly, an earlier run missed setup by 127.9 ps. The cone's high-fanout
-control bits (``u_combine.round_control[0]``, 65 loads, 683 ps slew) then hung
-on single flops. The cone keeps its buffers now, and the isolation buffers
-leave each release net with one added input. The repair stage
-(``flow/eco1_repair.tcl``) reads the extracted parasitics of the routed ECO at
-SS, TT and FF::
+In an earlier run the cone's synthesis buffers were dropped and the cone read
+the release nets directly. The new paths then missed setup by 127.9 ps, since
+the cone's high-fanout control bits (``u_combine.round_control[0]``, 65 loads,
+683 ps slew) hung on single flops. The cone keeps its buffers now, and the
+isolation buffers leave each release net with one added input. The repair
+stage (``flow/eco1_repair.tcl``) reads the extracted parasitics of the routed
+ECO at SS, TT and FF::
 
-    eco1 before: setup ss -4.5 ps
-    eco1 before: hold ss -19.3 ps
-    eco1 before: hold ff -17.6 ps
-    eco1 before: worst setup through patched cells at ss 29.4
+    eco1 before: setup ss -8.4 ps
+    eco1 before: hold ss -24.5 ps
+    eco1 before: hold ff -26.3 ps
+    eco1 before: worst setup through patched cells at ss 11.4
 
-The new paths have 29.4 ps of setup. The -4.5 ps path is a release path
-(``u_combine.u_weighted_key.product_half_reg`` to ``wkey_wdata[89]_reg``),
-whose ``SDFHx1`` now also drives an isolation buffer. As in the release's own
-repair, the cells on paths under 1.0 ps took a faster Vt where their outputs
-keep 15 ps of hold, which changes no pin::
+The new paths have 11.4 ps of setup. The worst path is a release path
+(``u_combine.u_weighted_key.product_half_reg`` to ``wkey_wdata[89]_reg`` in the
+runs before), whose ``SDFHx1`` now also drives an isolation buffer. As in the
+release's own repair, the cells on paths under 1.0 ps took a faster Vt where
+their outputs keep 15 ps of hold, which changes no pin::
 
-    eco1: release setup round 1, 94 of 112 cells on paths under 1.0 ps to a faster Vt
-    eco1: 94 start cells swapped to a faster Vt
+    eco1: release setup round 1, 134 of 158 cells on paths under 1.0 ps to a faster Vt
+    eco1: 134 start cells swapped to a faster Vt
 
 Hold was repaired by regular-Vt buffers ahead of every capturing pin under the
 5 ps margin at some corner. A first version repaired only the paths that the
 patch made or rewired, and left a release path at 2.5 ps at FF
 (``u_in_stream.sampled_shifts[23]_reg`` to ``cfg_half0[31]_reg``, 5.0 ps in
 release 1.2), because the new flops load leaves of the clock tree. Every
-capturing pin under the margin is now buffered.
+capturing pin under the margin is now buffered::
+
+    eco1: hold round 1, 35 capturing pins buffered
+    eco1: hold round 2, 14 capturing pins buffered
+    eco1: hold round 3, 6 capturing pins buffered
+    eco1: 55 hold buffers added
+    eco1 after: setup ss 2.8 ps
+    eco1 after: hold ff 5.0 ps
+
+The 102 nets of the hold buffers needed five routing attempts, each adding the
+one or few held nets on the last markers, mostly other nets of the ECO. The
+finishing stage of the release then filled the block and extracted it, with
++2.4 ps of setup at SS and +5.2 ps of hold at FF in the flow's own report.
 
 First sign-off run
 ------------------
 
-The first complete ECO, with the repair above,
-was signed off with ``make eco1-signoff SIGNOFF_ARGS="--record -j 13"`` and
+The first complete ECO, before the hold repair covered release paths, was
+signed off with ``make eco1-signoff SIGNOFF_ARGS="--record -j 13"`` and
 failed on function::
 
     FAIL  structure    6 of 7 items passed
@@ -118,3 +131,96 @@ that it should have driven stayed without a driver. The run was stopped after
 these checks. Buffers are no longer matched, a release gate that is missing
 from the start database stops the ECO, and the ECO stops on any net with loads
 and no driver before it routes.
+
+Sign-off of the ECO
+-------------------
+
+``make eco1-signoff SIGNOFF_ARGS="--record -j 13"`` on that database, with
+the ECO built by ``make eco1`` from release 1.2's rebuilt database, gave::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  goals        10 of 10 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 9 pins over; worst u_out_stream.entries[1457]_reg/SI 0.6419 ns (at most 0.32), _071343_/B2 0.5005 ns (at most 0.32)
+    FAIL  drc          3 of 5 items passed
+            fail rule/M2.S.6: 68 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 199 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+    FAIL  routing      5 of 8 items passed
+            fail rules/Corner_Spacing/M2: 129 ...
+            fail rules/Corner_Spacing/M3: 337 ...
+            fail rules/Corner_Spacing/M4: 1 ...
+    SIGNOFF FAIL semeru_ssm_eco1 (not signed off): 26 passed; failed: routing, drc, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` was judged and passed: ports, pins, pin order, outline, placement
+(29 removed cells listed) and clock tree (36 new flops listed), with
+cells_added 1,209, cells_removed 29, cells_resized 134, cells_moved 0 and
+nets_rerouted 2,885, within the goals derived from the patch. The project's
+own checks passed on the ECO's database and netlist: the scan shift through
+all 16 chains of ``final.v`` (``SCAN SHIFT PASS``), the four-state reset run
+of the patched RTL, the floorplan check (0 failed) and the clock and SLVT
+check at SS, TT and FF. ``make eco1-views-compare`` rebuilt the views from
+the ECO's database: the timing models agree with the block at SS and FF
+(``compare_views timing: PASS, differences: 0``), the LEF against the DEF
+passes, and the LEF equals release 1.2's byte for byte.
+
+The release is therefore not signed off. The corner-spacing markers lie
+partly far from the new cells (for example ``_001048_`` and ``_001057_`` at
+20.9, 127.0 um), although no held net's wire shapes changed, so they may come
+from the held nets' special wiring, which the router treats without the
+corner rule, or from the wires that the router added beside it. This was not
+traced. The slew misses are on scan inputs whose chain neighbour changed and
+on one ECO net, which the repair stage does not judge for slew. Both stand in
+``signoff/pending``, added after this run and not judged by another run.
+
+Figures before and after
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 (ECO)
+   * - Setup at SS (sign-off)
+     - +1.0 ps
+     - +2.4 ps
+   * - Hold at SS, TT, FF (sign-off)
+     - +5.7, +6.2, +5.0 ps
+     - +9.9, +8.7, +5.2 ps
+   * - ``clk`` spread at SS, FF (own check)
+     - 48.1, 51.8 ps
+     - 49.0, 55.6 ps
+   * - ``reg_clk`` from ``clk`` at SS, TT, FF
+     - +10.2, +3.8, -0.2 ps
+     - +6.9, +1.0, -2.8 ps
+   * - Hold buffers
+     - 2,124
+     - 2,119 of the release (5 removed with the old read path) and 55 new
+   * - SLVT share
+     - 4.6%
+     - 4.7% (134 start cells to a faster Vt)
+   * - Placed cells, cell area
+     - 78,405, 12,040 um2
+     - 79,585, 12,154 um2
+   * - Power, IR drop (estimates)
+     - 88.7 mW, 1.24%
+     - 88.8 mW, 1.24%
+   * - Scan chains
+     - 16, 829 or 828 flops
+     - 16, 831 flops each
+
+What was not checked
+--------------------
+
+- The flag runs are an extra bench of the ECO's configuration, which counts
+  for coverage and mutants but not for the bench check, and not at a release.
+  ``make eco1-bench`` runs all 23 runs and passed (23 of 23).
+- ``flag_meet`` cannot tell from the ports whether a flag is set in the cycle
+  given by the specification or one later, nor which wins when a set and a
+  clear meet in one cycle; a register-level test of the patched RTL, outside
+  the project, showed both.
+- The ECO adds 1,209 cells for a patch of 705 cone cells and 36 flops, 413 of
+  them isolation buffers, and reroutes 2,885 nets, far more than a few hundred.
+- ``signoff run --release`` was not run, since the run above failed.

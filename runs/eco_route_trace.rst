@@ -141,6 +141,8 @@ Not checked
 - The 14-net run used a version of ``eco_route`` that retried in the same
   session. The procedure in ``flow/eco_route.tcl`` routes once and differs
   from it only there, but it was not run again in that form.
-- ``flow/eco.tcl`` does not use the procedures yet. Timing, antennas and the
-  sign-off check of the routed result were not run, and neither was a full
-  ECO with Vt swaps.
+- Release 1.2's ``flow/eco.tcl`` is left as it was and does not use the
+  procedures. ECO 1 routes with them (*ECO 1: saturation flags on the routed
+  block (release 1.3)*), where the held nets over new cells had to be routed
+  as well. Timing, antennas and the sign-off check of this trace's buffer
+  test were not run.

@@ -84,13 +84,13 @@ except = [
 reason = "a functional ECO on the signed-off routed database of release 1.2: the cells of the old read path of STATUS[9:4] are removed, and the new flag, detection, clear and control flops join the clock trees on existing leaves"
 
 # size of the ECO, from the patch
-# Added: 673 cone cells and 36 flops from the patched netlist, one isolation buffer for each of the 400
-# release nets that the cones read, and 60 hold buffers. Removed: the 29 cells of the old read path of
-# STATUS[9:4]. Resized: 94 start cells that took a faster Vt for the one more load on their paths.
-# Rerouted: the 2,681 nets of the patch's routing and the 104 of the hold repair's.
+# Added: 705 cone cells and 36 flops from the patched netlist, one isolation buffer for each of the 413
+# release nets that the cones read, and 55 hold buffers. Removed: the 29 cells of the old read path of
+# STATUS[9:4]. Resized: 134 start cells that took a faster Vt for the one more load on their paths.
+# Rerouted: at most the 2,807 nets of the patch's routing and the 102 of the hold repair's.
 [[goal]]
 figure = "cells_added"
-max = 1169
+max = 1209
 
 [[goal]]
 figure = "cells_removed"
@@ -98,7 +98,7 @@ max = 29
 
 [[goal]]
 figure = "cells_resized"
-max = 94
+max = 134
 
 [[goal]]
 figure = "cells_moved"
@@ -106,4 +106,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 2785
+max = 2909
