@@ -511,10 +511,36 @@ proc insert_points {members root} {
     set inst [lindex $members $i]
     set next [lindex $members [expr {$i + 1}]]
     if {![is_latch $inst] && ![is_latch $next] && [root_of $inst] eq $root && [root_of $next] eq $root} {
-      lappend points $inst
+      lappend points [list $inst $next]
     }
   }
   return $points
+}
+
+# cost of new chain links in dbu
+# A link longer than 20 um is driven by a flop output that also has functional loads, and such a
+# link from a rebalanced chain broke the 320 ps slew limit (641.9 ps over 188 um), so every um
+# beyond that length costs a thousand times more than chain length.
+proc link_cost {args} {
+  set cost 0
+  foreach {a b} $args {
+    set d [distance $a $b]
+    incr cost [expr {$d + 1000 * max(0, $d - 20000)}]
+  }
+  return $cost
+}
+
+# cheapest position in a chain for a flop, as {after cost}
+proc best_insert {flop members root} {
+  set best ""
+  foreach point [insert_points $members $root] {
+    lassign $point after next
+    set cost [expr {[link_cost $after $flop $flop $next] - [distance $after $next]}]
+    if {$best eq "" || $cost < [lindex $best 1]} {
+      set best [list $after $cost]
+    }
+  }
+  return $best
 }
 
 proc chain_insert {chain after flop} {
@@ -544,15 +570,14 @@ foreach entry $new_flops {
   set root [root_of $flop]
   set best ""
   foreach chain [dict keys $chains] {
-    set points [insert_points [dict get $chains $chain] $root]
-    if {![llength $points]} {
+    set point [best_insert $flop [dict get $chains $chain] $root]
+    if {$point eq ""} {
       continue
     }
-    set after [nearest $flop $points]
-    set score [list [chain_length $chain] [distance $flop $after]]
+    set score [list [lindex $point 1] [chain_length $chain]]
     if {$best eq "" || [lindex $score 0] < [lindex $best_score 0]
         || ([lindex $score 0] == [lindex $best_score 0] && [lindex $score 1] < [lindex $best_score 1])} {
-      set best [list $chain $after]
+      set best [list $chain [lindex $point 0]]
       set best_score $score
     }
   }
@@ -574,7 +599,7 @@ while {1} {
     break
   }
   set members [dict get $chains $long]
-  set points [insert_points [dict get $chains $short] clk]
+  set short_members [dict get $chains $short]
   set best ""
   for {set i 1} {$i < [llength $members] - 1} {incr i} {
     set flop [lindex $members $i]
@@ -584,11 +609,11 @@ while {1} {
         || [[$after findITerm SI] getNet] ne [[$flop findITerm QN] getNet]} {
       continue
     }
-    set target [nearest $flop $points]
-    set d [distance $flop $target]
-    if {$best eq "" || $d < $best_distance} {
+    lassign [best_insert $flop $short_members clk] target cost
+    set cost [expr {$cost + [link_cost $before $after] - [distance $before $flop] - [distance $flop $after]}]
+    if {$best eq "" || $cost < $best_cost} {
       set best [list $i $target]
-      set best_distance $d
+      set best_cost $cost
     }
   }
   if {$best eq ""} {
@@ -608,6 +633,17 @@ while {1} {
   incr moved_flops
 }
 puts "eco1: $moved_flops flops moved between chains"
+
+set longest 0
+foreach name [concat $restitched [lmap entry $new_flops {[lindex $entry 0] getName}]] {
+  set inst [$block findInst $name]
+  foreach iterm [[[$inst findITerm SI] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set longest [expr {max($longest, [distance $inst [$iterm getInst]])}]
+    }
+  }
+}
+puts [format "eco1: longest new chain link %.1f um" [expr {$longest / 1000.0}]]
 
 set chain_report [open $eco_reports/scan_chains.txt w]
 dict for {chain members} [lsort -stride 2 -integer -index 0 $chains] {

@@ -147,13 +147,73 @@ for {set round 1} {$round <= 4} {incr round} {
 }
 puts "eco1: [llength [lsort -unique $swapped_start]] start cells swapped to a faster Vt"
 
+# slew of long links, by a buffer beside the driver
+# A restitched scan input can hang a long link on a flop output that also has functional loads.
+# A buffer at the driver takes over every load farther than 20 um.
+set slew_master [$db findMaster BUFx4_ASAP7_75t_L]
+set slew_buffers {}
+set changed_nets {}
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits
+set slew_report [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set owner [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  if {$owner eq "NULL" || [set iterm [$owner findITerm [file tail $name]]] eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco1: no pin $name"
+  }
+  dict set slew_nets [[$iterm getNet] getName] [$iterm getNet]
+}
+dict for {name net} $slew_nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco1: slew on $name, which no cell drives, left as it is"
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set far {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    if {[$iterm isInputSignal] && abs($load_x - $x) + abs($load_y - $y) > 20000} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    puts "eco1: slew on $name without a load beyond 20 um left as it is"
+    continue
+  }
+  set index [expr {[llength $slew_buffers] + 1}]
+  set buffer [odb::dbInst_create $block $slew_master "eco1_slew_$index"]
+  set output [odb::dbNet_create $block "eco1_slew_net_$index"]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend slew_buffers $buffer
+  dict set eco_cells [$buffer getName] added
+  dict set changed_nets $name $net
+  dict set changed_nets [$output getName] $output
+  puts "eco1: slew on $name, [llength $far] loads beyond 20 um behind [$buffer getName]"
+}
+
 # hold by delay buffers ahead of the capturing pin
 # Besides the paths that the patch made or rewired, release paths lose hold where a new flop loads
 # their leaf of the clock tree (one path from 5.0 to 2.5 ps at FF), so every capturing pin short of
 # the margin at some corner gets one regular-Vt buffer a round. No start cell changes.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set buffers {}
-set changed_nets {}
 for {set round 1} {$round <= 8} {incr round} {
   set pins {}
   foreach corner $corners {
@@ -191,15 +251,16 @@ for {set round 1} {$round <= 8} {incr round} {
   }
 }
 
-if {[llength $buffers]} {
+set placed [concat $slew_buffers $buffers]
+if {[llength $placed]} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffers $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $placed $inst] < 0} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  set_placement_padding -instances [lmap inst $buffers {get_cells [$inst getName]}] -left 2 -right 2
+  set_placement_padding -instances [lmap inst $placed {get_cells [$inst getName]}] -left 2 -right 2
   detailed_placement
   check_placement -verbose
   foreach inst $locked {
@@ -211,7 +272,7 @@ if {[llength $buffers]} {
   eco_unroute $names
   eco_route_or_note $names $eco/eco1_repair_route_extra.txt
 }
-puts "eco1: [llength $buffers] hold buffers added"
+puts "eco1: [llength $slew_buffers] slew buffers and [llength $buffers] hold buffers added"
 report_eco_slack after
 
 set listing [open $eco_reports/eco1_hold_cells.txt w]

@@ -193,11 +193,41 @@ proc eco_blocking_nets {route_log drc_report} {
   return [dict keys $nets]
 }
 
+# markers of a fresh check over the die
+# The router's patches for minimum step and area come after its last check of their tile, so a patch
+# can stand within the 20 nm corner spacing of a held wire's corner (M2, M3) and the router still
+# counts no violation. A check of the whole layout finds them.
+proc eco_check_markers {file} {
+  set die [[ord::get_db_block] getDieArea]
+  drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $file
+  set markers {}
+  set nets {}
+  set type ""
+  set stream [open $file]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} {
+      set nets {}
+    } elseif {[regexp {srcs: (.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
+    } elseif {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
+      lappend markers [list $type $layer $nets]
+    }
+  }
+  close $stream
+  return $markers
+}
+
 # The router cannot move a held wire, so a marker against one stays to the last iteration, and a
 # second detailed_route in the same session stops on the guides of nets released after the first
-# (DRT-0218). The routing therefore runs once and stops after a few iterations, and the error names
-# the held nets on its markers or on pins without access, to be added to the list in a new session.
-proc eco_route {names {iterations 8}} {
+# (DRT-0218). The routing therefore runs in one session with the held nets held throughout, and the
+# error names the held nets on its markers or on pins without access, to be added to the list in a
+# new session. After the router ends clean, the layout is checked afresh, and the routed nets on its
+# markers lose their wires and are routed again, up to the given number of rounds, each round with
+# another seed for the net order, since the same order gave the same patch again. Markers between
+# held wires alone are left to the sign-off check, since the release's wiring passed it, and so are
+# markers on one net: with the held wires special, the check reports end-of-line keep-out and
+# spacing on single nets that the same check on the released wiring does not.
+proc eco_route {names {iterations 8} {rounds 4}} {
   global reports
   set block [ord::get_db_block]
   set start [clock seconds]
@@ -221,12 +251,49 @@ proc eco_route {names {iterations 8}} {
 
   set route_log $reports/eco_route.log
   set drc_report $reports/eco_route_drc.rpt
-  file delete $drc_report
-  set failed [catch {
-    tee -file $route_log [list detailed_route -droute_end_iter $iterations \
-      -output_drc $drc_report -verbose 1]
-  } message]
-  set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
+  set check_report $reports/eco_route_check.rpt
+  file delete $drc_report $check_report
+  set round 0
+  set last {}
+  while {1} {
+    set seed [expr {$round ? [list -or_seed $round] : {}}]
+    set failed [catch {
+      tee -file $route_log [list detailed_route -droute_end_iter $iterations {*}$seed \
+        -output_drc $drc_report -verbose 1]
+    } message]
+    set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
+    set checked 0
+    if {$violations} {
+      break
+    }
+    set markers {}
+    set ripped {}
+    foreach marker [eco_check_markers $check_report] {
+      set nets [lsort -unique [lindex $marker 2]]
+      if {[llength $nets] < 2} {
+        continue
+      }
+      lappend markers $marker
+      foreach name $nets {
+        if {[dict exists $routed $name]} {
+          dict set ripped $name 1
+        }
+      }
+    }
+    incr round
+    puts "eco_route: check $round, [llength $markers] markers, [dict size $ripped] routed nets on them"
+    if {![dict size $ripped]} {
+      break
+    }
+    set names [lsort [dict keys $ripped]]
+    if {$round > $rounds || ($names eq $last && $round > 2)} {
+      set violations [llength $markers]
+      set checked 1
+      break
+    }
+    set last $names
+    eco_unroute $names
+  }
   eco_release $held
 
   set touched 0
@@ -242,13 +309,20 @@ proc eco_route {names {iterations 8}} {
   }
   if {$violations} {
     set blocking {}
-    foreach name [eco_blocking_nets $route_log $drc_report] {
-      if {![dict exists $routed $name]} {
-        lappend blocking $name
+    foreach report [list $drc_report $check_report] {
+      foreach name [eco_blocking_nets $route_log $report] {
+        if {![dict exists $routed $name] && $name ni $blocking} {
+          lappend blocking $name
+        }
       }
     }
     if {$failed} {
       error "eco_route: detailed routing stopped: $message; held nets involved: $blocking"
+    }
+    # markers between routed nets alone, which the rounds did not clear, are left to sign-off
+    if {$checked && ![llength $blocking]} {
+      puts "eco_route: $violations markers of the check between routed nets left for sign-off"
+      return [dict keys $routed]
     }
     error "eco_route: $violations violations remain; held nets on the markers: $blocking"
   }
