@@ -165,14 +165,92 @@ the ECO's database: the timing models agree with the block at SS and FF
 (``compare_views timing: PASS, differences: 0``), the LEF against the DEF
 passes, and the LEF equals release 1.2's byte for byte.
 
-The release is therefore not signed off. The corner-spacing markers lie
-partly far from the new cells (for example ``_001048_`` and ``_001057_`` at
-20.9, 127.0 um), although no held net's wire shapes changed, so they may come
-from the held nets' special wiring, which the router treats without the
-corner rule, or from the wires that the router added beside it. This was not
-traced. The slew misses are on scan inputs whose chain neighbour changed and
-on one ECO net, which the repair stage does not judge for slew. Both stand in
-``signoff/pending``, added after this run and not judged by another run.
+The release is therefore not signed off. Both failures stand in
+``signoff/pending``, added after this run. They are traced below.
+
+Corner spacing after the held-net routing
+-----------------------------------------
+
+DEFs of release 1.2 and of the first build differ in the wiring of 2,859 nets,
+the nets that the ECO routed. Every one of the 467 corner-spacing markers of
+its sign-off run lies on such a net: 452 between a routed net and a held one,
+15 between two routed nets and none between two held nets. 422 of them lie
+within 25 nm of a patch (a ``RECT`` in the DEF's wiring) of one of their two
+nets, 416 of those on the routed side. Shifted by 300 nm in any direction, the
+same test finds a patch near 1 to 8 of them. The router's own check
+(``drt::check_drc``) of a box around one of them reports it both with every
+net released and with the other nets held as special wiring::
+
+    violation type: Corner Spacing
+        srcs: net:_003556_ net:net17259
+        bbox = (110.4760, 108.6660) - (110.4790, 108.6840) on Layer M2
+
+``net17259`` was routed by the ECO and ends in the patch
+``M2 ( 110457 108693 ) RECT ( 14 -9 19 9 )``, whose corner stands 3 nm in x
+and 18 nm in y from a via enclosure of the held ``_003556_``, against the
+20 nm of the M2 corner rule. The router closed with no violation, so its last
+count did not include the patch. Where in the router the check of such a
+patch is skipped was not traced.
+
+``eco_route`` (``flow/eco_route.tcl``) now checks the whole die with
+``drt::check_drc`` once the router ends clean, with the other nets still held,
+and routes the routed nets on its markers again in the same session, each
+round with another seed for the net order (``-or_seed``), up to four rounds.
+Markers on a single net, and markers between held nets alone, are not acted
+on. With the held nets special, the check reports end-of-line keep-out and
+spacing on single nets (74 and 13 markers in one round) that the sign-off
+check of the released wiring did not report. A held net on a marker that the
+rounds do not clear is noted for the next attempt, as before.
+
+Scan links and slew
+-------------------
+
+The nine slew misses lie on two nets. Rebalancing had moved a flop out of its
+chain whose output fed a 188 um link to ``u_out_stream.entries[1457]_reg``,
+so that link hung on the output of ``u_prefix.bank[157]_reg``, which also has
+four functional loads (641.9 ps at the far input, 500.5 ps at the near ones).
+A new flag flop had been stitched into the shortest chain behind a flop 150 um
+away, since the chain's length counted before distance
+(``saturation[0]_reg/SI``, 461.5 ps). ``flow/eco1.tcl`` now places each new
+flop where the added link length is least over all chains of its clock, and
+rebalancing moves the flop whose move adds the least length, with every um of
+a new link beyond 20 um weighted a thousand times. The repair stage also puts
+a ``BUFx4`` beside the driver of any net over the slew limit and hands it the
+loads farther than 20 um. The longest new link is still 147.4 um::
+
+    eco1: 36 new flops stitched into the chains
+    eco1: 25 flops moved between chains
+    eco1: longest new chain link 147.4 um
+
+Which link that is, and its slew, was not read before the run below.
+
+Second build
+------------
+
+``make eco1`` with both changes, from the same start database, 13 threads.
+The check rounds cleared most markers, but each attempt runs 45 to 60 minutes
+where the first build's took 13 to 16, and a marker against a held net still
+costs a new attempt::
+
+    eco_route: 2859 nets to route, 77080 held
+    eco_route: check 1, 9 markers, 16 routed nets on them
+    eco_route: check 2, 2 markers, 3 routed nets on them
+    eco_route: check 3, 2 markers, 3 routed nets on them
+    eco_route: 2859 nets routed in 44.3 min, 2 violations, 0 other nets changed
+    eco_route: 2 violations remain; held nets on the markers: net21147
+
+    eco_route: 2860 nets to route, 77079 held
+    eco_route: check 1, 5 markers, 10 routed nets on them
+    eco_route: check 2, 4 markers, 6 routed nets on them
+    eco_route: check 3, 2 markers, 4 routed nets on them
+    eco_route: check 4, 1 markers, 2 routed nets on them
+
+Earlier forms of the rounds were stopped: one that acted on single-net
+markers (112 and 67 markers in its first two checks, most of them end-of-line
+keep-out on held nets) and one without a new seed a round, in which the same
+two markers came back in checks 2 to 5 and the attempt took 57.4 minutes.
+The second build had not reached repair, finishing or sign-off when this
+record was written, so release 1.3 keeps the first build's verdict.
 
 Figures before and after
 ------------------------
@@ -224,3 +302,8 @@ What was not checked
 - The ECO adds 1,209 cells for a patch of 705 cone cells and 36 flops, 413 of
   them isolation buffers, and reroutes 2,885 nets, far more than a few hundred.
 - ``signoff run --release`` was not run, since the run above failed.
+- The router's handling of its patches was read from its markers and the
+  DEF, not from its source.
+- The held-state check reports single-net markers that the sign-off check of
+  the released wiring does not; they are not acted on, so a real one of that
+  kind would show only at sign-off.
