@@ -525,6 +525,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 467 corner-spacing markers (routing check)
      - 24,794
+   * - `eco1_release_1_3`_
+     - 2
+     - ECO 1, second build (check rounds, stitching by link cost, slew buffers), make eco1-signoff at fb76d00, SIGNOFF FAIL (routing, drc open)
+     - +2.4
+     - 0
+     - +9.4 (SS), +5.1 (FF)
+     - 
+     - 487 corner-spacing markers (routing check)
+     - 24,795
 
 .. _first_synthesis: first_synthesis.rst
 .. _eco_route_trace: eco_route_trace.rst
