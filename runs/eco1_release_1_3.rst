@@ -304,9 +304,17 @@ inside the routing session had seen one. The check in that session runs after
 ``detailed_route`` in the same process, and the box test above, which found
 the markers with the nets held, ran in a fresh session from a written
 database. So the in-session check does not see what a fresh read of the
-database shows, and the rounds act on too little. Checking in a new session
-from the written database, and routing the nets on its markers again in a
-further session, is the next step. It was not run, since an attempt of the
+database shows, and the rounds act on too little. A fresh session's
+``drt::check_drc`` of the whole die, after the sign-off run, confirms it::
+
+    release 1.2 final.odb:        84 Corner Spacing, 1,582 other markers
+    second build eco1_patched.odb: 551 Corner Spacing (550 between two nets), 1,631 other markers
+
+The bare check's markers on release 1.2, which the sign-off check of the same
+database does not count, are the false markers at its tiles' edges. Checking
+in a new session from the written database, leaving out what the same check
+finds on release 1.2, and routing the nets on the rest again in a further
+session, is the next step. It was not run, since an attempt of the
 patch stage takes 45 to 60 minutes and the sign-off another 45.
 
 Figures before and after
