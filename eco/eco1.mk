@@ -53,7 +53,7 @@ eco1_settings := $(openroad_settings) $(ROUTE_ITERATIONS) $(ECO_HOLD_MARGIN)
 
 $(ECO_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $($*_inputs); echo '$(eco1_settings)'; } | sha256sum > $@.new
+	@{ sha256sum $($*_inputs); echo '$(eco1_settings) $($*_settings)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_FLOW)/synth.v: FORCE
@@ -85,7 +85,7 @@ $(ECO_FLOW)/eco1_patched.spef: $(ECO_STAMPS)/eco1_extract.hash
 		|| { tail -30 $(ECO_LOGS)/eco1_extract.log; exit 1; }
 
 $(ECO_STAMPS)/eco1_repair.hash: $(ECO_FLOW)/eco1_patched.odb $(ECO_FLOW)/eco1_patched.spef
-$(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/eco1_repair.hash
+$(ECO_FLOW)/eco1_repaired.odb: $(ECO_STAMPS)/eco1_repair.hash
 	@[ $(ECO_FLOW)/eco1_repair_route_extra.txt -nt $(ECO_STAMPS)/eco1_repair.hash ] || rm -f $(ECO_FLOW)/eco1_repair_route_extra.txt
 	@for attempt in 1 2 3 4 5 6 7 8; do \
 		echo "$(ECO_ENV) $(OPENROAD) flow/eco1_repair.tcl (attempt $$attempt)"; \
@@ -94,6 +94,49 @@ $(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/eco1_repair.hash
 		[ $$status = 0 ] && exit 0; \
 		[ $$status = 3 ] || { tail -30 $(ECO_LOGS)/eco1_repair_$$attempt.log; exit 1; }; \
 	done; echo "eco1: routing not clean after 8 attempts"; exit 1
+
+# markers of a fresh check: the release's own, then rounds that route the nets on new ones again
+# Each round is a check session and a routing session; a routing session that ends on held nets runs
+# again with them added, and the next round's check judges its result. The stage ends when a check
+# finds no new marker, the same ones as the round before, or after ECO_CLEAN_ROUNDS rounds of
+# routing, and the last check's markers are left to sign-off. The check of the whole die takes about
+# 40 GB, so nothing else may run beside this stage or the baseline.
+ECO_CLEAN_ROUNDS ?= 5
+eco1_baseline_inputs = flow/eco1_clean.tcl flow/eco_route.tcl flow/setup.tcl $(ECO_START)
+eco1_clean_inputs = flow/eco1_clean.tcl flow/eco_route.tcl flow/eco1_route.tcl flow/setup.tcl $(ECO_FLOW)/eco1_repaired.odb \
+	$(ECO_FLOW)/eco1_baseline.txt
+eco1_clean_settings = $(ECO_CLEAN_ROUNDS)
+
+$(ECO_STAMPS)/eco1_baseline.hash: $(ECO_START)
+$(ECO_FLOW)/eco1_baseline.txt: $(ECO_STAMPS)/eco1_baseline.hash
+	@mkdir -p $(ECO_LOGS)
+	$(ECO_ENV) ECO_CLEAN_MODE=baseline ECO_CLEAN_OUT=$@ $(OPENROAD) flow/eco1_clean.tcl > $(ECO_LOGS)/eco1_baseline.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/eco1_baseline.log; exit 1; }
+	@grep "^eco1_clean:" $(ECO_LOGS)/eco1_baseline.log
+
+$(ECO_STAMPS)/eco1_clean.hash: $(ECO_FLOW)/eco1_repaired.odb $(ECO_FLOW)/eco1_baseline.txt
+$(ECO_FLOW)/eco.odb: $(ECO_STAMPS)/eco1_clean.hash
+	@rm -f $(ECO_FLOW)/eco1_clean_*.odb $(ECO_FLOW)/eco1_clean_extra_*.txt $(ECO_FLOW)/eco1_clean_nets_*.txt \
+		$(ECO_FLOW)/reports/eco1_clean_new_*.txt
+	@input=$(ECO_FLOW)/eco1_repaired.odb; \
+	clean="$(ECO_ENV) ECO_CLEAN_ROUNDS=$(ECO_CLEAN_ROUNDS) ECO_CLEAN_BASELINE=$(ECO_FLOW)/eco1_baseline.txt $(OPENROAD) flow/eco1_clean.tcl"; \
+	for round in $$(seq 1 $$(($(ECO_CLEAN_ROUNDS) + 1))); do \
+		log=$(ECO_LOGS)/eco1_clean_check_$$round.log; \
+		echo "ECO_CLEAN_MODE=check ECO_CLEAN_ROUND=$$round ECO_CLEAN_IN=$$input $(OPENROAD) flow/eco1_clean.tcl"; \
+		env ECO_CLEAN_MODE=check ECO_CLEAN_ROUND=$$round ECO_CLEAN_IN=$$input $$clean > $$log 2>&1; status=$$?; \
+		grep -e "^eco1" $$log; \
+		[ $$status = 0 ] && exit 0; \
+		[ $$status = 4 ] || { tail -30 $$log; exit 1; }; \
+		for attempt in 1 2 3 4 5; do \
+			log=$(ECO_LOGS)/eco1_clean_route_$${round}_$$attempt.log; \
+			echo "ECO_CLEAN_MODE=route ECO_CLEAN_ROUND=$$round ECO_CLEAN_IN=$$input $(OPENROAD) flow/eco1_clean.tcl (attempt $$attempt)"; \
+			env ECO_CLEAN_MODE=route ECO_CLEAN_ROUND=$$round ECO_CLEAN_IN=$$input $$clean > $$log 2>&1; status=$$?; \
+			grep -e "^eco1" -e "^eco_route:" $$log; \
+			[ $$status = 3 ] || break; \
+		done; \
+		[ $$status = 0 ] || { tail -30 $$log; exit 1; }; \
+		input=$(ECO_FLOW)/eco1_clean_$$round.odb; \
+	done; echo "eco1_clean: no result after $$(($(ECO_CLEAN_ROUNDS) + 1)) rounds"; exit 1
 
 # fill, netlist, DEF and parasitics by the release's finishing script
 eco1_finish_inputs = flow/finish.tcl flow/rvt.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(ECO_FLOW)/eco.odb \

@@ -622,6 +622,11 @@ while {1} {
   lassign $best index target
   set flop [lindex $members $index]
   set successor [lindex $members [expr {$index + 1}]]
+  set target_next [lindex $short_members [expr {[lsearch -exact $short_members $target] + 1}]]
+  puts [format "eco1: moved %s from chain %d (%d) to chain %d (%d), links %.1f, %.1f and %.1f um" \
+    [$flop getName] $long $long_length $short $short_length \
+    [expr {[distance [lindex $members [expr {$index - 1}]] $successor] / 1000.0}] \
+    [expr {[distance $target $flop] / 1000.0}] [expr {[distance $flop $target_next] / 1000.0}]]
   set link [[$flop findITerm SI] getNet]
   [$flop findITerm SI] disconnect
   [$successor findITerm SI] disconnect

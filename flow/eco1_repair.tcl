@@ -281,5 +281,5 @@ foreach inst $buffers {
 }
 close $listing
 
-write_db $eco/eco.odb.tmp
-file rename -force $eco/eco.odb.tmp $eco/eco.odb
+write_db $eco/eco1_repaired.odb.tmp
+file rename -force $eco/eco1_repaired.odb.tmp $eco/eco1_repaired.odb

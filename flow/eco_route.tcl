@@ -193,10 +193,10 @@ proc eco_blocking_nets {route_log drc_report} {
   return [dict keys $nets]
 }
 
-# markers of a fresh check over the die
-# The router's patches for minimum step and area come after its last check of their tile, so a patch
-# can stand within the 20 nm corner spacing of a held wire's corner (M2, M3) and the router still
-# counts no violation. A check of the whole layout finds them.
+# markers of a check over the die, each as type, layer, box and the nets on it
+# The check must run in a session of its own on the written database, with no net held: with the
+# held wires special, the router and its checker see no corner spacing between a router patch and a
+# held wire, and such markers show only in a fresh session.
 proc eco_check_markers {file} {
   set die [[ord::get_db_block] getDieArea]
   drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $file
@@ -209,8 +209,11 @@ proc eco_check_markers {file} {
       set nets {}
     } elseif {[regexp {srcs: (.*)$} $line -> sources]} {
       set nets [lmap source [regexp -all -inline {net:\S+} $sources] {string range $source 4 end}]
-    } elseif {[regexp {bbox = .* on Layer (\S+)} $line -> layer]} {
-      lappend markers [list $type $layer $nets]
+    } elseif {[regexp {bbox = (.*) on Layer (\S+)} $line -> box layer]} {
+      lappend markers [list [string trim $type] $layer [join [regexp -all -inline -- {-?[0-9.]+} $box] " "] \
+        [lsort -unique $nets]]
+    } elseif {[string trim $line] ne "" && ![string is space [string index $line 0]]} {
+      error "eco_check_markers: line not read: $line"
     }
   }
   close $stream
@@ -221,13 +224,9 @@ proc eco_check_markers {file} {
 # second detailed_route in the same session stops on the guides of nets released after the first
 # (DRT-0218). The routing therefore runs in one session with the held nets held throughout, and the
 # error names the held nets on its markers or on pins without access, to be added to the list in a
-# new session. After the router ends clean, the layout is checked afresh, and the routed nets on its
-# markers lose their wires and are routed again, up to the given number of rounds, each round with
-# another seed for the net order, since the same order gave the same patch again. Markers between
-# held wires alone are left to the sign-off check, since the release's wiring passed it, and so are
-# markers on one net: with the held wires special, the check reports end-of-line keep-out and
-# spacing on single nets that the same check on the released wiring does not.
-proc eco_route {names {iterations 8} {rounds 4}} {
+# new session. Corner spacing against held wires is left to the fresh-session check of
+# flow/eco1_clean.tcl.
+proc eco_route {names {iterations 8}} {
   global reports
   set block [ord::get_db_block]
   set start [clock seconds]
@@ -251,49 +250,12 @@ proc eco_route {names {iterations 8} {rounds 4}} {
 
   set route_log $reports/eco_route.log
   set drc_report $reports/eco_route_drc.rpt
-  set check_report $reports/eco_route_check.rpt
-  file delete $drc_report $check_report
-  set round 0
-  set last {}
-  while {1} {
-    set seed [expr {$round ? [list -or_seed $round] : {}}]
-    set failed [catch {
-      tee -file $route_log [list detailed_route -droute_end_iter $iterations {*}$seed \
-        -output_drc $drc_report -verbose 1]
-    } message]
-    set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
-    set checked 0
-    if {$violations} {
-      break
-    }
-    set markers {}
-    set ripped {}
-    foreach marker [eco_check_markers $check_report] {
-      set nets [lsort -unique [lindex $marker 2]]
-      if {[llength $nets] < 2} {
-        continue
-      }
-      lappend markers $marker
-      foreach name $nets {
-        if {[dict exists $routed $name]} {
-          dict set ripped $name 1
-        }
-      }
-    }
-    incr round
-    puts "eco_route: check $round, [llength $markers] markers, [dict size $ripped] routed nets on them"
-    if {![dict size $ripped]} {
-      break
-    }
-    set names [lsort [dict keys $ripped]]
-    if {$round > $rounds || ($names eq $last && $round > 2)} {
-      set violations [llength $markers]
-      set checked 1
-      break
-    }
-    set last $names
-    eco_unroute $names
-  }
+  file delete $drc_report
+  set failed [catch {
+    tee -file $route_log [list detailed_route -droute_end_iter $iterations \
+      -output_drc $drc_report -verbose 1]
+  } message]
+  set violations [expr {$failed ? -1 : [detailed_route_num_drvs]}]
   eco_release $held
 
   set touched 0
@@ -309,20 +271,13 @@ proc eco_route {names {iterations 8} {rounds 4}} {
   }
   if {$violations} {
     set blocking {}
-    foreach report [list $drc_report $check_report] {
-      foreach name [eco_blocking_nets $route_log $report] {
-        if {![dict exists $routed $name] && $name ni $blocking} {
-          lappend blocking $name
-        }
+    foreach name [eco_blocking_nets $route_log $drc_report] {
+      if {![dict exists $routed $name] && $name ni $blocking} {
+        lappend blocking $name
       }
     }
     if {$failed} {
       error "eco_route: detailed routing stopped: $message; held nets involved: $blocking"
-    }
-    # markers between routed nets alone, which the rounds did not clear, are left to sign-off
-    if {$checked && ![llength $blocking]} {
-      puts "eco_route: $violations markers of the check between routed nets left for sign-off"
-      return [dict keys $routed]
     }
     error "eco_route: $violations violations remain; held nets on the markers: $blocking"
   }
