@@ -70,6 +70,13 @@ read_db $input
 set block [ord::get_db_block]
 
 if {$::env(ECO_CLEAN_MODE) eq "route"} {
+  # The nets on the markers lie in the release's dense wiring, where the router's 8 iterations of the
+  # patch stage left 44 to 53 markers against held nets (3 attempts, each about 20 minutes). Its last
+  # iterations take under a minute each, so this stage gives it 24.
+  rename eco_route eco_route_8
+  proc eco_route {names {iterations 24}} {
+    return [eco_route_8 $names $iterations]
+  }
   set_layers_and_cells
   set stream [open $nets_file]
   set names [read $stream]

@@ -534,6 +534,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 487 corner-spacing markers (routing check)
      - 24,795
+   * - `eco1_release_1_3`_
+     - 2
+     - ECO 1, third build (fresh-session check and routing rounds) at 49071be, stage logs only, rerouting not converged, not signed off
+     - +2.8 (repair estimate)
+     - 0
+     - +9.4 (SS), +5.1 (FF), repair estimate
+     - 
+     - 493 corner-spacing markers (fresh check, release's left out)
+     - 
 
 .. _first_synthesis: first_synthesis.rst
 .. _eco_route_trace: eco_route_trace.rst

@@ -225,9 +225,21 @@ loads farther than 20 um. The longest new link is still 147.4 um::
 The cost did not keep the links short. The second build's patched database
 has 20 links over 40 um that release 1.2 does not have, the longest
 ``u_operand_net.key_job_tokens[5]_reg`` to ``m_axis_tdata[56]_reg`` (147.4
-um, a flop with three functional loads). Why rebalancing chose them was not
-traced. The slew buffers of the repair stage cover the links that break the
-limit.
+um, a flop with three functional loads). The slew buffers of the repair stage
+cover the links that break the limit.
+
+The third build prints each move of the rebalancing, which shows why. A move
+always goes from the longest chain to the shortest, and the cost only picks
+the flop and the place within that one target chain, which may lie anywhere
+on the die. Of the 25 moves, 9 add a link over 60 um, among them::
+
+    eco1: moved u_prefix.bank\[697\]_reg from chain 0 (835) to chain 11 (829), links 15.0, 125.5 and 125.2 um
+    eco1: moved u_operand_net.key_job_tokens\[5\]_reg from chain 2 (834) to chain 15 (829), links 6.0, 84.0 and 147.4 um
+    eco1: moved u_prefix.bank\[661\]_reg from chain 0 (832) to chain 15 (830), links 8.2, 129.2 and 45.3 um
+
+Choosing the move by cost over every chain at least two flops shorter than
+the longest, so that flops pass from chain to neighbouring chain, would keep
+the links short; it has not been written or built.
 
 Second build
 ------------
@@ -317,6 +329,73 @@ finds on release 1.2, and routing the nets on the rest again in a further
 session, is the next step. It was not run, since an attempt of the
 patch stage takes 45 to 60 minutes and the sign-off another 45.
 
+Third build: a fresh-session check and routing rounds
+-----------------------------------------------------
+
+Since the check inside the routing session misses the markers, the rounds in
+``eco_route`` are gone, and a stage of its own, ``flow/eco1_clean.tcl``,
+follows the repair (commit 49071be). Its baseline is a fresh session's
+``drt::check_drc`` of the whole die on release 1.2's ``final.odb`` with the
+fill removed, as the ECO starts. Each round then checks the ECO's written
+database in a new session with no net held, leaves out every marker that the
+baseline has at the same type, layer and box, and routes the nets on the
+others, held ones too, in a further session with every other net held; the
+next round checks that result. The stage ends when a check finds no new
+marker, the same ones as the round before, or after five rounds of routing.
+The check of the whole die took 40 GB: run beside the patch stage it was
+killed for want of memory, so check and routing are separate sessions, and
+nothing else may run beside them.
+
+The build ran on a new machine, from an empty build folder at commit 8b9127f
+for release 1.2 and 49071be for the ECO, at 13 threads. Release 1.2 rebuilt
+byte for byte (``make compare-checksums``: every stage result equals
+``runs/stage_checksums.txt``), its router taking 79 min. The patch stage needed
+three attempts of about 24 minutes, noting held nets on the router's markers
+(3, then 1, with 4 more that the previous build had needed added to the list
+by hand before the second attempt had read it)::
+
+    eco_route: 2853 nets routed in 18.9 min, 11 violations, 0 other nets changed
+    eco_route: 2856 nets routed in 19.1 min, 3 violations, 0 other nets changed
+    eco_route: 2860 nets routed in 18.5 min, 0 violations, 0 other nets changed
+
+The repair stage gave the second build's figures in two attempts (5 held nets
+noted, one of them a clock leaf net): 138 Vt swaps, 3 slew buffers, 63 hold
+buffers, 114 nets routed, setup at SS +2.8 ps and hold at SS, TT and FF +9.4,
++8.2 and +5.1 ps on the patched database's parasitics.
+
+The baseline and the first round's check (2 to 5 minutes each)::
+
+    eco1_clean: release database without fill, 1666 markers: 22 Corner Spacing M2, 48 Corner Spacing M3, 13 Corner Spacing M4, 1 Corner Spacing M5, 368 Lef58EolKeepOut M2, ...
+    eco1_clean: round 1 checks build/eco1/flow/eco1_repaired.odb: 2191 markers, 573 not in the release's check
+    eco1_clean: round 1 new markers: 136 Corner Spacing M2, 354 Corner Spacing M3, 3 Corner Spacing M4, 27 Lef58EolKeepOut M2, 23 Lef58EolKeepOut M3, 3 Lef58EolKeepOut M4, 6 Lef58EolKeepOut M5, 3 Lef58SpacingEndOfLine M2, 3 Lef58SpacingEndOfLine M3, 1 Lef58SpacingEndOfLine M4, 1 Lef58SpacingEndOfLine M5, 8 Metal Spacing M2, 4 Metal Spacing M3, 1 Min Width M3
+    eco1_clean: round 1: 862 nets on the new markers to route (0 markers on no net)
+
+The 493 new corner-spacing markers (136, 354 and 3 on M2, M3 and M4) match
+the second build's sign-off (136, 350 and 1) closely, so the fresh check
+with the baseline left out sees what sign-off counts. Routing the 862 nets
+did not converge: each attempt took about 20 minutes and ended on markers
+against other held nets, mostly the ECO's own isolation-buffer nets beside
+them, which the next attempt added::
+
+    eco_route: 862 nets routed in 21.0 min, 53 violations, 0 other nets changed
+    eco_route: 885 nets routed in 21.6 min, 44 violations, 0 other nets changed
+    eco_route: 909 nets routed in 18.6 min, 52 violations, 0 other nets changed
+
+The release net on each marker lies in the release's dense wiring, and with
+its partner and the nets beside it held, the router has too little room; the
+patch stage, whose nets lie where fill was, ended its attempts with 0 to 11
+markers. The router's own count fell slowly over its
+8 iterations (5,386, 977, 731, 326, 245, 110, 60, 53, 52 in the third
+attempt), with eolKeepOut, shorts and metal spacing on M2 and M3 left, and its
+last iterations took under a minute each. The fourth attempt was stopped, and
+the routing sessions of this stage now give the router 24 iterations; the
+stage started again from its first round with that change.
+
+Next steps, not yet built: route only the ECO's side of each marker, with the
+release net held; or keep the router from leaving the patch, for example by
+giving the held wires to the router as something its corner rule sees. A
+stage of 20 minutes an attempt cannot take many rounds.
+
 Figures before and after
 ------------------------
 
@@ -390,6 +469,8 @@ What was not checked
   second build's.
 - The router's handling of its patches was read from its markers and the
   DEF, not from its source.
-- The held-state check reports single-net markers that the sign-off check of
-  the released wiring does not; they are not acted on, so a real one of that
-  kind would show only at sign-off.
+- The third build was not signed off, since its routing rounds did not end;
+  its figures above come from the stage's own logs, not from a sign-off run.
+- The baseline leaves out a marker only where the release's check has one of
+  the same type, layer and box, so a false tile-edge marker that moved with
+  the ECO's wiring counts as new and its nets are routed again.
