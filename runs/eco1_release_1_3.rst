@@ -388,8 +388,19 @@ markers. The router's own count fell slowly over its
 8 iterations (5,386, 977, 731, 326, 245, 110, 60, 53, 52 in the third
 attempt), with eolKeepOut, shorts and metal spacing on M2 and M3 left, and its
 last iterations took under a minute each. The fourth attempt was stopped, and
-the routing sessions of this stage now give the router 24 iterations; the
-stage started again from its first round with that change.
+the routing sessions of this stage now give the router 24 iterations (commit
+c0ad17f). The stage then started again from empty: the baseline and the first
+check gave the same figures as above (1,666 and 573 markers, 862 nets), and
+the first routing attempt ran 27.1 min::
+
+    Number of violations = 5193, 822, 541, 218, 126, 106, 89, 59, 53, 53, 44, 39, 39, 24, 24, 24, 20, 36, 33, 33, 33, 24, 26, 20, 24
+    eco_route: 862 nets routed in 27.1 min, 24 violations, 0 other nets changed
+    eco_route: 24 violations remain; held nets on the markers: _062070_ eco1_net_138 _011369_ ... (12 nets, two of them clock leaf nets)
+
+More iterations halve what is left but plateau at 20 to 36 markers against
+held wires, which only another attempt with those nets added can clear. The
+second attempt was stopped at the end of the working session, so the stage has
+not finished a round, and no database from it was finished or signed off.
 
 Next steps, not yet built: route only the ECO's side of each marker, with the
 release net held; or keep the router from leaving the patch, for example by
