@@ -2,9 +2,9 @@ source flow/setup.tcl
 source flow/eco_route.tcl
 source flow/eco1_route.tcl
 
-# The router and its checker, with the other nets held as special wiring, see no corner spacing
-# between a router patch and a held wire. This stage checks the written database in a session of its
-# own, with every net released, and routes again the nets on each marker that the same check does not
+# The router's own count judges the held nets as it reads them. This stage checks the written
+# database in a session of its own, with every net released, and routes again the nets on each
+# marker that the same check does not
 # find on the release's database (a bare check also reports false markers at its tiles' edges). The
 # check of the whole die takes about 40 GB, so checking and routing are sessions of their own:
 #   ECO_CLEAN_MODE=baseline  check ECO_START without its fill and write the markers to ECO_CLEAN_OUT

@@ -83,6 +83,9 @@ proc eco_signatures {skip} {
 # Every other routed net is held as a special net with its shapes as special wires, and its own
 # wire is kept as the net's global wire. The router reads special wires as fixed shapes, so it
 # neither rips them up nor judges them, and the held wires come back exactly as they were.
+# The boxes are core wires because the router extends a special box without a shape type by half
+# its width at both ends. A held line end then lay 9 nm beyond its real end on M2 and M3, and a new
+# line end beside it could stop within the 20 nm corner-to-corner rule of the real one.
 proc eco_hold {skip} {
   set held {}
   foreach net [[ord::get_db_block] getNets] {
@@ -111,9 +114,9 @@ proc eco_hold {skip} {
     set special [odb::dbSWire_create $net ROUTED]
     foreach box [eco_wire_boxes $wire] {
       if {[lindex $box 0] eq "via"} {
-        odb::dbSBox_create $special {*}[lrange $box 1 3] NONE
+        odb::dbSBox_create $special {*}[lrange $box 1 3] COREWIRE
       } else {
-        odb::dbSBox_create $special {*}[lrange $box 1 5] NONE
+        odb::dbSBox_create $special {*}[lrange $box 1 5] COREWIRE
       }
     }
     odb::dbWire_destroy $wire
@@ -194,9 +197,8 @@ proc eco_blocking_nets {route_log drc_report} {
 }
 
 # markers of a check over the die, each as type, layer, box and the nets on it
-# The check must run in a session of its own on the written database, with no net held: with the
-# held wires special, the router and its checker see no corner spacing between a router patch and a
-# held wire, and such markers show only in a fresh session.
+# The check runs in a session of its own on the written database, with no net held, so that it
+# judges the wiring as written rather than the router's own view of the held nets.
 proc eco_check_markers {file} {
   set die [[ord::get_db_block] getDieArea]
   drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $file
@@ -224,8 +226,7 @@ proc eco_check_markers {file} {
 # second detailed_route in the same session stops on the guides of nets released after the first
 # (DRT-0218). The routing therefore runs in one session with the held nets held throughout, and the
 # error names the held nets on its markers or on pins without access, to be added to the list in a
-# new session. Corner spacing against held wires is left to the fresh-session check of
-# flow/eco1_clean.tcl.
+# new session. The fresh-session check of flow/eco1_clean.tcl judges the result.
 proc eco_route {names {iterations 8}} {
   global reports
   set block [ord::get_db_block]
