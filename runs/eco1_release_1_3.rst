@@ -402,10 +402,67 @@ held wires, which only another attempt with those nets added can clear. The
 second attempt was stopped at the end of the working session, so the stage has
 not finished a round, and no database from it was finished or signed off.
 
-Next steps, not yet built: route only the ECO's side of each marker, with the
-release net held; or keep the router from leaving the patch, for example by
-giving the held wires to the router as something its corner rule sees. A
-stage of 20 minutes an attempt cannot take many rounds.
+A stage of 20 minutes an attempt cannot take many rounds, so the cause of
+the markers was traced next.
+
+Fourth build: held wires as drawn
+---------------------------------
+
+The markers came from the way the held wires reach the router, not from its
+patches. A marker of the third build's first check, between the ECO's
+``_003812_`` and the held ``net13491`` (whose wiring equals release 1.2's)::
+
+    {Corner Spacing} M3 {8.9820 104.8750 9.0000 104.8750} {_003812_ net13491}
+
+``_003812_`` ends on M3 at y = 104.875 um, and the enclosure of a ``VIA34`` of
+``net13491`` on the next track starts at the same y, 18 nm away in x, so the
+two corners stand 18 nm apart against the 20 nm of the M3 rule. On M2 the
+typical marker had the two line ends 3 nm apart in x on neighbouring tracks.
+``eco_hold`` gave each held box the wire shape type ``NONE``. The router's
+reader (``io::Parser::updateNetRouting`` with ``getSBoxCoords``, read in its
+source) turns a special box into a path segment along its longer side and,
+for the shape type ``NONE`` alone, extends it by half its width at both
+ends. Each held M2 and M3 line end therefore lay 9 nm beyond its real end in
+the router's view, so a new line end that the router let overlap it in x, and
+judged as parallel, stood in fact within 9 nm of the corner. The router's
+count, and a check inside its session, judge that view, which is why neither
+saw the markers.
+
+Removing the router's patches was tried first and does not help: 428 patches
+of the ECO's nets that touched a marker and were not needed for minimum area
+were taken out of a copy of the third build's database, and a fresh check
+still found 390 new corner-spacing markers instead of 493, most of them moved
+by the patch's length. With the boxes made core wires (shape type
+``COREWIRE``, which the reader takes as drawn; commit 1dddbbb), rerouting the
+72 nets on the markers of a 20 x 50 um window in a copy of that database gave::
+
+    eco_route: 72 nets routed in 3.9 min, 0 violations, 0 other nets changed
+
+and a fresh check of the window 3 corner-spacing markers instead of 41, two
+of them also in release 1.2's check.
+
+The fourth build ran ``make eco1`` with that change on release 1.2's rebuilt
+database of the third build, at 13 threads, from the patch stage on. The
+patch stage routed clean in its first attempt, and the repair in its second::
+
+    eco_route: 2853 nets routed in 13.4 min, 0 violations, 0 other nets changed
+
+The clean-up stage then ran five rounds. Its first check found 85 markers
+that release 1.2's check lacks, 13 of them corner spacing, where the third
+build's found 573 and 493, and the rounds routed 44, 12, 9 and 8 nets, each
+attempt clean, until the check found the same 27 markers twice::
+
+    eco1_clean: round 1 checks build/eco1/flow/eco1_repaired.odb: 1703 markers, 85 not in the release's check
+    eco1_clean: round 2 checks build/eco1/flow/eco1_clean_1.odb: 1660 markers, 42 not in the release's check
+    eco1_clean: round 3 checks build/eco1/flow/eco1_clean_2.odb: 1649 markers, 31 not in the release's check
+    eco1_clean: round 5 checks build/eco1/flow/eco1_clean_4.odb: 1645 markers, 27 not in the release's check
+    eco1_clean: round 5: the same 27 markers as in round 4, left for sign-off
+
+Two of the 27 are corner spacing on M2, and a check of a 0.7 um box around
+each does not report them, while a check of a 10 x 25 um box reports the
+first again; they depend on where the check's tiles fall, like the 84
+corner-spacing markers of release 1.2's own check, which its sign-off did
+not count.
 
 Figures before and after
 ------------------------
