@@ -543,6 +543,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 493 corner-spacing markers (fresh check, release's left out)
      - 
+   * - `eco1_release_1_3`_
+     - 2
+     - ECO 1, fourth build (held wires as core wires, five clean-up rounds), make eco1-signoff at 63b5c88, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +9.7 (SS), +5.3 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,796
 
 .. _first_synthesis: first_synthesis.rst
 .. _eco_route_trace: eco_route_trace.rst

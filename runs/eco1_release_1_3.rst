@@ -464,6 +464,45 @@ first again; they depend on where the check's tiles fall, like the 84
 corner-spacing markers of release 1.2's own check, which its sign-off did
 not count.
 
+Sign-off of the fourth build
+----------------------------
+
+``make eco1-signoff SIGNOFF_ARGS="--record -j 13"`` at commit 63b5c88, with
+the size goals set from this build and no pending row, gave::
+
+    PASS  frozen       7 of 7 items passed, 321 s
+            note: placement: frozen.except allows 29 changes
+            note: clock_tree: frozen.except allows 36 changes
+    PASS  equiv        6 of 6 items passed, 345 s
+    PASS  electrical   13 of 13 items passed, 873 s
+    PASS  slack        42 of 42 items passed, 882 s
+    PASS  drc          3 of 3 items passed, 1383 s
+            note: the deck ran on 125 of the die's 625 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 2142 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS semeru_ssm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``routing`` found 0 violations, and ``drc`` no marker outside the classes
+that stock blocks break, where the second build had 487 corner-spacing
+markers and 260 M2.S.6 and M3.S.6 spacings, so both pending rows were
+removed. The two corner-spacing markers that the clean-up left were not
+counted. The size figures are 1,223 cells added, 29 removed, 128 resized, 0
+moved and 2,949 nets rerouted. The project's own checks passed in the same
+run: the scan shift through all 16 chains of ``final.v`` (``0 of 16 chains
+failed``, ``SCAN SHIFT PASS``), the four-state reset run of the patched RTL
+(``BENCH PASS``), the floorplan check of ``eco.odb`` (``check_floorplan: 0
+failed``), and the clock and SLVT check at SS, TT and FF::
+
+    PASS clk: 13212 registers, insertion 380.0 to 428.0 ps, mean 397.6, skew 48.1 ps
+    PASS reg_clk mean insertion +7.6 ps from clk's, within 30 ps
+    PASS clk: 13212 registers, insertion 219.3 to 273.9 ps, mean 248.7, skew 54.6 ps
+    PASS reg_clk mean insertion -2.3 ps from clk's, within 30 ps
+    PASS SLVT 4.7% of 79599 cells, at most 25%
+
+The worst data slew is now 314.0 ps at SS of the 320 ps limit, on
+``u_prefix.bank[697]_reg/SI``, at the end of a 125 um scan link that the
+rebalancing made.
+
 Figures before and after
 ------------------------
 
@@ -474,48 +513,60 @@ Figures before and after
      - Release 1.2
      - ECO, first build (6463118)
      - ECO, second build (fb76d00)
+     - ECO, fourth build (63b5c88)
    * - Setup at SS (sign-off)
      - +1.0 ps
+     - +2.4 ps
      - +2.4 ps
      - +2.4 ps
    * - Hold at SS, TT, FF (sign-off)
      - +5.7, +6.2, +5.0 ps
      - +9.9, +8.7, +5.2 ps
      - +9.4, +8.2, +5.1 ps
+     - +9.7, +8.8, +5.3 ps
    * - ``clk`` spread at SS, FF (own check)
      - 48.1, 51.8 ps
      - 49.0, 55.6 ps
      - 48.2, 54.3 ps
+     - 48.1, 54.6 ps
    * - ``reg_clk`` from ``clk`` at SS, TT, FF
      - +10.2, +3.8, -0.2 ps
      - +6.9, +1.0, -2.8 ps
      - +8.2, +2.1, -1.8 ps
+     - +7.6, +1.6, -2.3 ps
    * - Hold buffers
      - 2,124
      - 2,119 of the release and 55 new
      - 2,119 of the release and 63 new
+     - 2,119 of the release and 66 new
    * - SLVT share
      - 4.6%
      - 4.7% (134 start cells to a faster Vt)
      - 4.7% (138)
+     - 4.7% (128)
    * - Placed cells, cell area
      - 78,405, 12,040 um2
      - 79,585, 12,154 um2
      - 79,596, 12,155 um2
+     - 79,599, 12,156 um2
    * - Power (estimate)
      - 88.7 mW
+     - 88.8 mW
      - 88.8 mW
      - 88.8 mW
    * - Worst slew at SS
      - 309.0 ps
      - 641.9 ps (9 pins over 320)
      - 309.0 ps
+     - 314.0 ps
    * - Corner-spacing markers (routing check)
      - 0
      - 467
      - 487
+     - 0
    * - Scan chains
      - 16, 829 or 828 flops
+     - 16, 831 flops each
      - 16, 831 flops each
      - 16, 831 flops each
 
