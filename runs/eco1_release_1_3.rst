@@ -503,6 +503,23 @@ The worst data slew is now 314.0 ps at SS of the 320 ps limit, on
 ``u_prefix.bank[697]_reg/SI``, at the end of a 125 um scan link that the
 rebalancing made.
 
+The sign-off command under the release bars, ``signoff run
+signoff/semeru_ssm_eco1.toml --release -j 13`` at commit 94daff1 (the same
+files with the recorded figures committed), gave::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS semeru_ssm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make eco1-views-compare`` rebuilt the hand-off views from this database,
+one corner a session, and compared them with the block::
+
+    compare_views timing: PASS, differences: 0
+    compare_views layout: PASS, differences: 0
+    LEF equals release 1.2's
+
+The largest difference in port slack between the views and the block is
+4.66 ps (``scan_out[4]`` at FF), within the 5 ps tolerance.
+
 Figures before and after
 ------------------------
 
@@ -580,14 +597,23 @@ What was not checked
   given by the specification or one later, nor which wins when a set and a
   clear meet in one cycle; a register-level test of the patched RTL, outside
   the project, showed both.
-- The ECO adds 1,209 cells for a patch of 705 cone cells and 36 flops, 413 of
-  them isolation buffers, and reroutes 2,885 nets, far more than a few hundred.
-- ``signoff run --release`` was not run, since the run above failed.
-- The hand-off views were rebuilt from the first build's database only
-  (``make eco1-views-compare`` passed there); they were not rebuilt from the
-  second build's.
-- The router's handling of its patches was read from its markers and the
-  DEF, not from its source.
+- The fourth build adds 1,223 cells for a patch of 705 cone cells and 36
+  flops, 413 of them isolation buffers, and reroutes 2,949 nets, far more
+  than a few hundred.
+- The earlier builds were not run under ``--release``, and their views were
+  rebuilt from the first build's database only.
+- The router's reader of special wires was read in its source; its patch
+  writer was not.
+- The ECO spends some of release 1.2's margins (table above): the ``clk``
+  spread at FF grows by 2.8 ps, to 54.6 ps of the 60 ps limit, and
+  ``reg_clk``'s offset at FF by 2.1 ps. Stage by stage at FF, the path to
+  ``u_prefix.bank[877]_reg`` is 3.2 ps later in the ECO: the root net's load
+  grows from 27.05 to 28.23 fF and that of ``clkbuf_1_0_0_clk`` from 13.17 to
+  14.64 fF, with every later stage as before. The ECO's wires were routed
+  beside the held trunks at single spacing, since held nets lose their
+  non-default rule (double spacing).
+- The hold buffers grow from 2,124 to 2,185 and the SLVT share from 4.6% to
+  4.7% (128 Vt swaps).
 - The third build was not signed off, since its routing rounds did not end;
   its figures above come from the stage's own logs, not from a sign-off run.
 - The baseline leaves out a marker only where the release's check has one of
