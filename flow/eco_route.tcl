@@ -80,6 +80,22 @@ proc eco_signatures {skip} {
   return $signatures
 }
 
+# The clock trunks keep their double spacing from new wires: a held box of a net with a non-default
+# rule grows by the rule's extra spacing on M4 and above, where the trunks run. Routed against the bare
+# trunks, the ECO's wires came within single spacing, and the added coupling made clk's latest
+# registers 3.5 ps later at FF. The lower layers are left bare, so that pins beside the tree's
+# buffers stay reachable.
+proc eco_ndr_clearance {rule layer} {
+  if {$rule eq "NULL" || [$layer getRoutingLevel] < 4} {
+    return 0
+  }
+  set layer_rule [$rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} {
+    return 0
+  }
+  return [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+}
+
 # Every other routed net is held as a special net with its shapes as special wires, and its own
 # wire is kept as the net's global wire. The router reads special wires as fixed shapes, so it
 # neither rips them up nor judges them, and the held wires come back exactly as they were.
@@ -112,12 +128,16 @@ proc eco_hold {skip} {
     set copy [odb::dbWire_create $net 1]
     $copy append $wire
     set special [odb::dbSWire_create $net ROUTED]
+    set rule [$net getNonDefaultRule]
     foreach box [eco_wire_boxes $wire] {
       if {[lindex $box 0] eq "via"} {
         odb::dbSBox_create $special {*}[lrange $box 1 3] COREWIRE
-      } else {
-        odb::dbSBox_create $special {*}[lrange $box 1 5] COREWIRE
+        continue
       }
+      lassign $box kind layer x0 y0 x1 y1
+      set grow [eco_ndr_clearance $rule $layer]
+      odb::dbSBox_create $special $layer [expr {$x0 - $grow}] [expr {$y0 - $grow}] \
+        [expr {$x1 + $grow}] [expr {$y1 + $grow}] COREWIRE
     }
     odb::dbWire_destroy $wire
   }
