@@ -85,13 +85,13 @@ reason = "a functional ECO on the signed-off routed database of release 1.2: the
 
 # size of the ECO, from the patch
 # Added: 705 cone cells and 36 flops from the patched netlist, one isolation buffer for each of the 413
-# release nets that the cones read, 3 slew buffers and 66 hold buffers. Removed: the 29 cells of the old
-# read path of STATUS[9:4]. Resized: 128 start cells that took a faster Vt for the one more load on their
-# paths. Rerouted: at most the 2,853 nets of the patch's routing, the 119 of the repair's and the 73 of
-# the clean-up's four rounds (44, 12, 9 and 8), a net routed twice counted twice.
+# release nets that the cones read, 3 slew buffers and 60 hold buffers. Removed: the 29 cells of the old
+# read path of STATUS[9:4]. Resized: 130 start cells that took a faster Vt for the one more load on their
+# paths. Rerouted: at most the 2,853 nets of the patch's routing, the 111 of the repair's and the 71 of
+# the clean-up's four rounds (40, 12, 10 and 9), a net routed twice counted twice.
 [[goal]]
 figure = "cells_added"
-max = 1223
+max = 1217
 
 [[goal]]
 figure = "cells_removed"
@@ -99,7 +99,7 @@ max = 29
 
 [[goal]]
 figure = "cells_resized"
-max = 128
+max = 130
 
 [[goal]]
 figure = "cells_moved"
@@ -107,4 +107,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3045
+max = 3035
