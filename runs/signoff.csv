@@ -19,17 +19,17 @@ semeru_ssm,wire_length_um,618635
 semeru_ssm_eco1,bench_array_cols,2
 semeru_ssm_eco1,bench_chunk_cycles,21504
 semeru_ssm_eco1,bench_handoff_cycles,-9
-semeru_ssm_eco1,cell_area_um2,12155.6
+semeru_ssm_eco1,cell_area_um2,12155.1
 semeru_ssm_eco1,chunk_cycles_at_four_columns,10752
 semeru_ssm_eco1,core_area_um2,59575
 semeru_ssm_eco1,die_area_um2,61702.6
 semeru_ssm_eco1,excepted_endpoints,16
 semeru_ssm_eco1,exceptions,6
-semeru_ssm_eco1,hold_slack_ns,0.005262
+semeru_ssm_eco1,hold_slack_ns,0.004977
 semeru_ssm_eco1,max_delays_ns,0.943
 semeru_ssm_eco1,period_ns,0.943
-semeru_ssm_eco1,power_mw,88.7992
-semeru_ssm_eco1,setup_slack_ns,0.002354
+semeru_ssm_eco1,power_mw,88.7957
+semeru_ssm_eco1,setup_slack_ns,0.002809
 semeru_ssm_eco1,synth_cells,67708
 semeru_ssm_eco1,timed_endpoints,56502
-semeru_ssm_eco1,wire_length_um,633706
+semeru_ssm_eco1,wire_length_um,633750
