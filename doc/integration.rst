@@ -61,12 +61,12 @@ bits [9:4] were read-only zeros before.
 The 36 new flops are stitched behind flops of their own clock. The six new
 ``reg_clk`` flops can only join chain 0, so 25 flops of ``clk`` moved between
 chains until every chain held 831 flops. Some of the moved flops now drive scan
-links of up to 147.4 um, and the worst data slew of release 1.3 (314 ps at SS,
+links of up to 147.4 um, and the worst data slew of release 1.3 (311.5 ps at SS,
 against the limit of 320 ps) lies on such a link.
 
-Release 1.3 was signed off with ``make eco1-signoff`` on the ECO's fourth build
-(*ECO 1: saturation flags* in the run records, commit 63b5c88): setup at SS
-+2.4 ps and hold at SS, TT and FF +9.7, +8.8 and +5.3 ps in the ``func`` mode.
+Release 1.3 was signed off with ``make eco1-signoff`` on the ECO's fifth build
+(*ECO 1: saturation flags* in the run records, commit 376ce7d): setup at SS
++2.8 ps and hold at SS, TT and FF +5.0, +6.4 and +5.3 ps in the ``func`` mode.
 
 
 Hand-off views

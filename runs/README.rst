@@ -552,6 +552,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 24,796
+   * - `eco1_release_1_3`_
+     - 2
+     - ECO 1, fifth build (clearance from the clock trunks), make eco1-signoff at 376ce7d, SIGNOFF PASS, release 1.3
+     - +2.8
+     - 0
+     - +5.0 (SS), +5.3 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 24,795
 
 .. _first_synthesis: first_synthesis.rst
 .. _eco_route_trace: eco_route_trace.rst

@@ -520,6 +520,71 @@ one corner a session, and compared them with the block::
 The largest difference in port slack between the views and the block is
 4.66 ps (``scan_out[4]`` at FF), within the 5 ps tolerance.
 
+Fifth build: clearance from the clock trunks
+--------------------------------------------
+
+The fourth build made ``clk``'s latest registers 3.5 ps later at FF, and so
+widened its spread from 51.8 to 54.6 ps. Stage by stage at FF, the path to
+``u_prefix.bank[877]_reg`` (report_checks, full clock, release 1.2 against
+the fourth build)::
+
+    clk_root_buffer18913/Y   27.05 fF  12.85 ps    28.23 fF  12.90 ps
+    clkbuf_0_clk/Y           11.09 fF  40.80 ps    11.08 fF  42.61 ps
+    clkbuf_1_0_0_clk/Y       13.17 fF  16.01 ps    14.64 fF  16.09 ps
+    clkbuf_2_0_0_clk/Y       55.33 fF  22.00 ps    55.56 fF  23.20 ps
+
+Only the trunk nets changed, and their own wiring is held. The clock tree
+routes its trunks with a non-default rule of double spacing, and a held net
+is a special net without that rule, so the ECO's wires ran beside the trunks
+at single spacing and added coupling. ``eco_hold`` now grows each held box of
+a net with a non-default rule by the rule's extra spacing (24 nm on M4 and M5,
+32 nm on M6 and M7), on M4 and above, where the trunks run; the lower layers
+stay bare, so that pins beside the tree's buffers remain reachable (commit
+0297db4). Release 1.3 is built from it.
+
+``make eco1`` from the same start database, 13 threads, routed the patch
+clean in one attempt of 19.9 minutes, the repair in two, and the clean-up in
+five rounds (40, 12, 10 and 9 nets), ending on the same 31 markers twice, one
+of them corner spacing on M3 that a check of a 0.6 um box around it does not
+report::
+
+    eco_route: 2853 nets routed in 19.9 min, 0 violations, 0 other nets changed
+    eco1: 3 slew buffers and 60 hold buffers added
+    eco1_clean: round 5: the same 31 markers as in round 4, left for sign-off
+
+``make eco1-signoff SIGNOFF_ARGS="--record -j 13"`` at commit 376ce7d, with
+the size goals set from this build (1,217 added, 130 resized, at most 3,035
+routings), gave::
+
+    PASS  frozen       7 of 7 items passed, 312 s
+    PASS  electrical   13 of 13 items passed, 1105 s
+    PASS  slack        42 of 42 items passed, 1110 s
+    PASS  drc          3 of 3 items passed, 1355 s
+    PASS  routing      6 of 6 items passed, 2156 s
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS semeru_ssm_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with 1,217 cells added, 29 removed, 130 resized, 0 moved and 2,938 nets
+rerouted, setup at SS +2.8 ps and hold at SS, TT and FF +5.0, +6.4 and
++5.3 ps. The worst data slew is 311.5 ps at SS, on the same scan link as
+before. The project's own checks passed in the same run (``0 of 16 chains
+failed``, ``BENCH PASS``, ``check_floorplan: 0 failed``), and the clock check
+gave::
+
+    PASS clk: 13212 registers, insertion 376.4 to 424.5 ps, mean 394.5, skew 48.0 ps
+    PASS reg_clk mean insertion +10.5 ps from clk's, within 30 ps
+    PASS clk: 13212 registers, insertion 279.8 to 325.9 ps, mean 299.4, skew 46.0 ps
+    PASS reg_clk mean insertion +4.0 ps from clk's, within 30 ps
+    PASS clk: 13212 registers, insertion 218.7 to 271.1 ps, mean 246.3, skew 52.4 ps
+    PASS reg_clk mean insertion -0.1 ps from clk's, within 30 ps
+    PASS SLVT 4.7% of 79593 cells, at most 25%
+
+The spread at FF is 52.4 ps, against 51.8 ps in release 1.2 and 54.6 ps in
+the fourth build, and ``reg_clk``'s offset at FF -0.1 ps against -0.2 ps.
+Hold at SS fell from +9.7 to +5.0 ps (release 1.2: +5.7 ps) and the repair
+added 60 hold buffers instead of 66. Release 1.3 is this build; the fourth
+build's sign-off above stands as its own record.
+
 Figures before and after
 ------------------------
 
@@ -531,43 +596,52 @@ Figures before and after
      - ECO, first build (6463118)
      - ECO, second build (fb76d00)
      - ECO, fourth build (63b5c88)
+     - ECO, fifth build (376ce7d)
    * - Setup at SS (sign-off)
      - +1.0 ps
      - +2.4 ps
      - +2.4 ps
      - +2.4 ps
+     - +2.8 ps
    * - Hold at SS, TT, FF (sign-off)
      - +5.7, +6.2, +5.0 ps
      - +9.9, +8.7, +5.2 ps
      - +9.4, +8.2, +5.1 ps
      - +9.7, +8.8, +5.3 ps
+     - +5.0, +6.4, +5.3 ps
    * - ``clk`` spread at SS, FF (own check)
      - 48.1, 51.8 ps
      - 49.0, 55.6 ps
      - 48.2, 54.3 ps
      - 48.1, 54.6 ps
+     - 48.0, 52.4 ps
    * - ``reg_clk`` from ``clk`` at SS, TT, FF
      - +10.2, +3.8, -0.2 ps
      - +6.9, +1.0, -2.8 ps
      - +8.2, +2.1, -1.8 ps
      - +7.6, +1.6, -2.3 ps
+     - +10.5, +4.0, -0.1 ps
    * - Hold buffers
      - 2,124
      - 2,119 of the release and 55 new
      - 2,119 of the release and 63 new
      - 2,119 of the release and 66 new
+     - 2,119 of the release and 60 new
    * - SLVT share
      - 4.6%
      - 4.7% (134 start cells to a faster Vt)
      - 4.7% (138)
      - 4.7% (128)
+     - 4.7% (130)
    * - Placed cells, cell area
      - 78,405, 12,040 um2
      - 79,585, 12,154 um2
      - 79,596, 12,155 um2
      - 79,599, 12,156 um2
+     - 79,593, 12,155 um2
    * - Power (estimate)
      - 88.7 mW
+     - 88.8 mW
      - 88.8 mW
      - 88.8 mW
      - 88.8 mW
@@ -576,13 +650,16 @@ Figures before and after
      - 641.9 ps (9 pins over 320)
      - 309.0 ps
      - 314.0 ps
+     - 311.5 ps
    * - Corner-spacing markers (routing check)
      - 0
      - 467
      - 487
      - 0
+     - 0
    * - Scan chains
      - 16, 829 or 828 flops
+     - 16, 831 flops each
      - 16, 831 flops each
      - 16, 831 flops each
      - 16, 831 flops each
@@ -597,23 +674,19 @@ What was not checked
   given by the specification or one later, nor which wins when a set and a
   clear meet in one cycle; a register-level test of the patched RTL, outside
   the project, showed both.
-- The fourth build adds 1,223 cells for a patch of 705 cone cells and 36
-  flops, 413 of them isolation buffers, and reroutes 2,949 nets, far more
-  than a few hundred.
-- The earlier builds were not run under ``--release``, and their views were
-  rebuilt from the first build's database only.
+- Release 1.3 (the fifth build) adds 1,217 cells for a patch of 705 cone
+  cells and 36 flops, 413 of them isolation buffers, and reroutes 2,938 nets,
+  far more than a few hundred.
+- The earlier builds were not run under ``--release``, and the views of the
+  first and fourth builds were rebuilt from their own databases only.
 - The router's reader of special wires was read in its source; its patch
   writer was not.
-- The ECO spends some of release 1.2's margins (table above): the ``clk``
-  spread at FF grows by 2.8 ps, to 54.6 ps of the 60 ps limit, and
-  ``reg_clk``'s offset at FF by 2.1 ps. Stage by stage at FF, the path to
-  ``u_prefix.bank[877]_reg`` is 3.2 ps later in the ECO: the root net's load
-  grows from 27.05 to 28.23 fF and that of ``clkbuf_1_0_0_clk`` from 13.17 to
-  14.64 fF, with every later stage as before. The ECO's wires were routed
-  beside the held trunks at single spacing, since held nets lose their
-  non-default rule (double spacing).
-- The hold buffers grow from 2,124 to 2,185 and the SLVT share from 4.6% to
-  4.7% (128 Vt swaps).
+- Against release 1.2, release 1.3 keeps setup at SS (+2.8 ps against +1.0)
+  and hold at FF (+5.3 against +5.0 ps), but spends a little elsewhere: the
+  ``clk`` spread at FF grows by 0.6 ps to 52.4 ps (limit 60), ``reg_clk``'s
+  offset at SS by 0.3 ps to +10.5 ps (limit 30), the hold buffers from 2,124
+  to 2,179 and the SLVT share from 4.6% to 4.7% (130 Vt swaps). Hold at SS
+  falls from +5.7 to +5.0 ps.
 - The third build was not signed off, since its routing rounds did not end;
   its figures above come from the stage's own logs, not from a sign-off run.
 - The baseline leaves out a marker only where the release's check has one of
