@@ -585,6 +585,20 @@ Hold at SS fell from +9.7 to +5.0 ps (release 1.2: +5.7 ps) and the repair
 added 60 hold buffers instead of 66. Release 1.3 is this build; the fourth
 build's sign-off above stands as its own record.
 
+Under the release bars, at commit 3da61df (these files with the recorded
+figures and this record committed)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS semeru_ssm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+and ``make eco1-views-compare`` on this database::
+
+    compare_views timing: PASS, differences: 0
+    compare_views layout: PASS, differences: 0
+    LEF equals release 1.2's
+
+The largest port-slack difference is again 4.67 ps on ``scan_out[4]`` at FF.
+
 Figures before and after
 ------------------------
 
@@ -677,8 +691,8 @@ What was not checked
 - Release 1.3 (the fifth build) adds 1,217 cells for a patch of 705 cone
   cells and 36 flops, 413 of them isolation buffers, and reroutes 2,938 nets,
   far more than a few hundred.
-- The earlier builds were not run under ``--release``, and the views of the
-  first and fourth builds were rebuilt from their own databases only.
+- The first three builds were not run under ``--release``; the fourth and
+  fifth were, and each had its views rebuilt and compared.
 - The router's reader of special wires was read in its source; its patch
   writer was not.
 - Against release 1.2, release 1.3 keeps setup at SS (+2.8 ps against +1.0)
