@@ -585,7 +585,7 @@ Hold at SS fell from +9.7 to +5.0 ps (release 1.2: +5.7 ps) and the repair
 added 60 hold buffers instead of 66. Release 1.3 is this build; the fourth
 build's sign-off above stands as its own record.
 
-Under the release bars, at commit 3da61df (these files with the recorded
+Under the release bars, at commit 506d683 (the signed-off files with the recorded
 figures and this record committed)::
 
     PASS  record       19 of 19 items passed, 0 s
