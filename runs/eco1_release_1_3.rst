@@ -586,7 +586,7 @@ added 60 hold buffers instead of 66. Release 1.3 is this build; the fourth
 build's sign-off above stands as its own record.
 
 Under the release bars, at commit 506d683 (the signed-off files with the recorded
-figures and this record committed)::
+figures committed)::
 
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS semeru_ssm_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
