@@ -3,7 +3,6 @@
 include flow/Makefile
 include tb/bench.mk
 include tb/scan.mk
-include eco/eco1.mk
 
 .PHONY: ci
 

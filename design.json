@@ -66,7 +66,18 @@
       "+test=stats",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=tags"
+      "+test=tags",
+      "+test=flag_score",
+      "+test=flag_key",
+      "+test=flag_state",
+      "+test=flag_carry",
+      "+test=flag_out",
+      "+test=flag_update",
+      "+test=flag_quiet",
+      "+test=flag_strobe",
+      "+test=flag_meet",
+      "+test=flag_core_reset",
+      "+test=flag_reg_reset"
     ],
     "timescale": "1ns/1ps"
   },

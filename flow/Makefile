@@ -171,7 +171,6 @@ SIGNOFF_ARGS ?=
 
 # every step runs, and any failure fails the target at the end
 # The floorplan and clock checks read the routed database before fill, whose cells would count as logic.
-# The ECO on the block's routed database follows, with its own sign-off and checks.
 signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUILD_DIR)/final.gds
 	@failed=0; \
 	signoff run signoff/semeru_ssm.toml $(SIGNOFF_ARGS) || failed=1; \
@@ -181,7 +180,6 @@ signoff: $(BUILD_DIR)/synth.v $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.v $(BUIL
 	for corner in ss tt ff; do \
 		SPEF=$(BUILD_DIR)/final.spef $(MAKE) --no-print-directory check-clocks CLOCKS_ODB=$(BUILD_DIR)/eco.odb CORNER=$$corner || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory eco1-signoff SIGNOFF_ARGS='$(SIGNOFF_ARGS)' || failed=1; \
 	exit $$failed
 
 clean-flow:

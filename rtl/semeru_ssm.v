@@ -71,6 +71,8 @@ module semeru_ssm #(parameter ARRAY_COLS = 2) (
     wire [15:0] chunk_cycles;
     wire [15:0] handoff_cycles;
     wire [15:0] chunk_count;
+    wire [5:0]  clear_saturation;
+    wire [5:0]  saturation;
 
     // halves
     wire [1:0]      half_full;
@@ -168,6 +170,15 @@ module semeru_ssm #(parameter ARRAY_COLS = 2) (
     wire         push_last;
     wire         out_pop;
     wire         out_empty;
+
+    // saturation seen by each requantizer, in STATUS bit order
+    wire         score_saturation;
+    wire         key_saturation;
+    wire         state_saturation;
+    wire         carry_saturation;
+    wire         out_saturation;
+    wire         update_saturation;
+    wire [5:0]   saturation_found = {update_saturation, out_saturation, carry_saturation, state_saturation, key_saturation, score_saturation};
 
     // input side
     ssm_in_stream #(.CFGW(CFGW)) u_in_stream (
@@ -390,7 +401,8 @@ module semeru_ssm #(parameter ARRAY_COLS = 2) (
         .kw_half     (kw_half),
         .kw_token    (kw_token),
         .kw_part     (kw_part),
-        .kw_data     (kw_data)
+        .kw_data     (kw_data),
+        .state_saturation (state_saturation)
     );
 
     ssm_pe_array #(.COLS(COLS), .TAGW(TAGW)) u_pe_array (
@@ -454,7 +466,12 @@ module semeru_ssm #(parameter ARRAY_COLS = 2) (
         .push_valid      (push_valid),
         .push_data       (push_data),
         .push_user       (push_user),
-        .push_last       (push_last)
+        .push_last       (push_last),
+        .score_saturation  (score_saturation),
+        .key_saturation    (key_saturation),
+        .carry_saturation  (carry_saturation),
+        .out_saturation    (out_saturation),
+        .update_saturation (update_saturation)
     );
 
     ssm_out_stream u_out_stream (
@@ -502,7 +519,10 @@ module semeru_ssm #(parameter ARRAY_COLS = 2) (
         .chunk_cycles    (chunk_cycles),
         .handoff_cycles  (handoff_cycles),
         .handoff_valid   (handoff_valid),
-        .chunk_count     (chunk_count)
+        .chunk_count     (chunk_count),
+        .saturation_found (saturation_found),
+        .clear_saturation (clear_saturation),
+        .saturation      (saturation)
     );
 
     ssm_regs #(.COLS(COLS)) u_regs (
@@ -534,13 +554,15 @@ module semeru_ssm #(parameter ARRAY_COLS = 2) (
         .clear_tag_error (clear_tag_error),
         .clear_discard   (clear_discard),
         .clear_stats     (clear_stats),
+        .clear_saturation (clear_saturation),
         .busy            (busy),
         .tag_error       (tag_error),
         .discard         (discard),
         .handoff_valid   (handoff_valid),
         .chunk_cycles    (chunk_cycles),
         .handoff_cycles  (handoff_cycles),
-        .chunk_count     (chunk_count)
+        .chunk_count     (chunk_count),
+        .saturation      (saturation)
     );
 
     // chains are stitched after synthesis

@@ -42,7 +42,12 @@ module ssm_combine #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW = 3
     output wire                   push_valid,
     output wire [127:0]           push_data,
     output wire [7:0]             push_user,
-    output wire                   push_last
+    output wire                   push_last,
+    output wire                   score_saturation,
+    output wire                   key_saturation,
+    output wire                   carry_saturation,
+    output wire                   out_saturation,
+    output wire                   update_saturation
 );
     localparam TILES = 8 / COLS;
     localparam [1:0] SCORE = 2'd0;
@@ -328,7 +333,8 @@ module ssm_combine #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW = 3
         .wkey_wdata(wkey_wdata),
         .kw_done(kw_done),
         .last_decay0(last_decay0),
-        .last_decay1(last_decay1)
+        .last_decay1(last_decay1),
+        .saturation(key_saturation)
     );
 
     assign pow_req_valid = {key_request_valid, {COLS{request_valid}}};
@@ -505,6 +511,7 @@ module ssm_combine #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW = 3
     // block of scaled carried terms, query by feature, read a row at a time
     wire [31:0] block_value [0:63];
     wire [31:0] lane_result [0:COLS-1];
+    wire [COLS-1:0] lane_saturation;
     wire [31:0] row_term [0:7];
 
     reg         push_active;
@@ -539,6 +546,11 @@ module ssm_combine #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW = 3
     wire [16:0] last_decay = stage2_half ? last_decay1 : last_decay0;
     wire [1:0]  state_column = (COLS == 4) ? 2'd0 : {stage2_odd, 1'b0};
 
+    // masks of the lanes' saturation check, decoded once from the shift of the row being rounded
+    wire        round_narrow = (round_control[1:0] == SCORE) | (round_control[1:0] == INTRA);
+    wire [32:0] check_top_mask = {33{1'b1}} << {~round_narrow, round_control[24:21]};
+    wire [14:0] check_low_mask = 15'h7fff << round_control[24:21];
+
     generate
         for (c = 0; c < COLS; c = c + 1) begin : g_lane
             wire [31:0] carried_value = {{(32-CARRIED_BITS){stage0_value[CARRIED_BITS*c+CARRIED_BITS-1]}}, stage0_value[CARRIED_BITS*c+:CARRIED_BITS]};
@@ -570,7 +582,10 @@ module ssm_combine #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW = 3
                 .shift(product_control[24:21]),
                 .narrow(product_narrow),
                 .round_load(round_valid),
-                .result(lane_result[c])
+                .top_mask(check_top_mask),
+                .low_mask(check_low_mask),
+                .result(lane_result[c]),
+                .saturation(lane_saturation[c])
             );
         end
     endgenerate
@@ -579,6 +594,41 @@ module ssm_combine #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW = 3
         if (reset_n & sum_increment)
             assert (stage3_valid & (stage3_kind == INCREMENT)) else $error("ssm_combine: increment left the delay stage early");
     end
+
+    // lane saturation by result, without the masked scores
+    // The key is spelled out rather than named, because a named copy of result_control bits would give
+    // their registers its name in the netlist.
+    wire [COLS-1:0] score_kept;
+
+    generate
+        for (c = 0; c < COLS; c = c + 1) begin : g_score_kept
+            assign score_kept[c] = ((COLS * result_group + c) & 5'h1f) <= {result_qb, result_row};
+        end
+    endgenerate
+
+    reg score_saturation_seen;
+    reg carry_saturation_seen;
+    reg out_saturation_seen;
+    reg update_saturation_seen;
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            score_saturation_seen <= 1'b0;
+            carry_saturation_seen <= 1'b0;
+            out_saturation_seen <= 1'b0;
+            update_saturation_seen <= 1'b0;
+        end else begin
+            score_saturation_seen <= result_score & (|(lane_saturation & score_kept));
+            carry_saturation_seen <= result_carried & (|lane_saturation);
+            out_saturation_seen <= result_intra & (|lane_saturation);
+            update_saturation_seen <= result_increment & (|lane_saturation);
+        end
+    end
+
+    assign score_saturation = score_saturation_seen;
+    assign carry_saturation = carry_saturation_seen;
+    assign out_saturation = out_saturation_seen;
+    assign update_saturation = update_saturation_seen;
 
     // carried terms fill whole entries; an output value replaces only the low half, and the high half keeps its term
     genvar k;

@@ -14,7 +14,10 @@ module ssm_combine_lane (
     input  wire [3:0]  shift,
     input  wire        narrow,
     input  wire        round_load,
-    output wire [31:0] result
+    input  wire [32:0] top_mask,
+    input  wire [14:0] low_mask,
+    output wire [31:0] result,
+    output wire        saturation
 );
     // every product and sum fits 49 bits: |H * D| <= 2^47 and |dH| * 2^16 <= 2^43
     localparam W = 49;
@@ -255,4 +258,31 @@ module ssm_combine_lane (
     end
 
     assign result = result_held;
+
+    // saturation check on the product, ahead of the narrow shift
+    // Bit j of top_mask marks product bit 16 + j as the result's sign bit or above it, and bit k of
+    // low_mask marks product bit k as the round bit or above it.
+    wire top_any = |(product[W-1:16] & top_mask);
+    wire top_ones = &(product[W-1:16] | ~top_mask);
+    wire above_ones = &(product[W-1:17] | ~top_mask[31:0]);
+
+    // round bit and the bits below the sign all ones, so a round up carries into the sign
+    wire below_ones = &(product[14:0] | ~low_mask) & product[15] & (&(product[W-3:16] | top_mask[30:0]));
+
+    // Ties at the limits always round up, except under the parity flip, which comes only with the
+    // increment's fixed shift of 16, whose narrow step is zero, so product_sticky holds every dropped bit.
+    wire carry = below_ones & (~product_flip | product_sticky);
+
+    // Kept as nets so that synthesis builds the check apart from the rounding path. Folded into that
+    // path, its gates are remapped with it, and an ECO on the routed database has to copy them all.
+    (* keep *) wire over = ~product[W] & (top_any | carry);
+    (* keep *) wire under = product[W] & ~(top_ones | (above_ones & carry));
+
+    reg saturation_held;
+
+    always @(posedge clk) begin
+        saturation_held <= round_load & (over | under);
+    end
+
+    assign saturation = saturation_held;
 endmodule

@@ -35,7 +35,8 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     output wire                 kw_half,
     output wire [4:0]           kw_token,
     output wire [1:0]           kw_part,
-    output wire [127:0]         kw_data
+    output wire [127:0]         kw_data,
+    output wire                 state_saturation
 );
 
     localparam KIND_SCORE = 2'd0;
@@ -662,6 +663,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     reg [8*COLS-1:0]  col_data_reg;
     wire [127:0]      row_next;
     wire [8*COLS-1:0] col_next;
+    wire [7:0]        row_clamped;
 
     generate
         for (r = 0; r < 8; r = r + 1) begin : g_row
@@ -684,6 +686,12 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
             end
 
             assign row_next[16*r+15:16*r] = value & {16{out_row_mask[r]}};
+
+            // saturation from the sign bits of the shifted word and the carry of its rounding
+            wire carry = first[18] & (&first[14:0]);
+            wire sign_next = first[15] | carry;
+
+            assign row_clamped[r] = first[20] | first[19] | (first[17] ? ~(first[16] & sign_next) : (first[16] | sign_next));
         end
 
         for (c = 0; c < COLS; c = c + 1) begin : g_col
@@ -711,6 +719,24 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
         col_data_reg <= col_next;
     end
 
+    // state saturation, one register per row lane and one for the edge
+    reg [7:0] row_saturation;
+    reg       state_saturation_seen;
+
+    wire state_row = out_valid & (out_row_source == ROW_STATE);
+
+    always @(posedge clk) begin
+        row_saturation <= row_clamped & out_row_mask & {8{state_row}};
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            state_saturation_seen <= 1'b0;
+        else
+            state_saturation_seen <= |row_saturation;
+    end
+
+    assign state_saturation = state_saturation_seen;
     assign row_data = row_data_reg;
     assign col_data = col_data_reg;
     assign mac_valid = mac_valid_reg;

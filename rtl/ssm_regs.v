@@ -27,13 +27,15 @@ module ssm_regs #(parameter COLS = 4) (
     output wire         clear_tag_error,
     output wire         clear_discard,
     output wire         clear_stats,
+    output wire [5:0]   clear_saturation,
     input  wire         busy,
     input  wire         tag_error,
     input  wire         discard,
     input  wire         handoff_valid,
     input  wire [15:0]  chunk_cycles,
     input  wire [15:0]  handoff_cycles,
-    input  wire [15:0]  chunk_count
+    input  wire [15:0]  chunk_count,
+    input  wire [5:0]   saturation
 );
 
     localparam WORD_CONFIG = 6'h00;
@@ -71,6 +73,7 @@ module ssm_regs #(parameter COLS = 4) (
     reg         clear_tag_error_reg;
     reg         clear_discard_reg;
     reg         clear_stats_reg;
+    reg  [5:0]  clear_saturation_reg;
 
     // the readies rise one cycle after both valids are seen, so no port feeds an output directly
     assign s_axil_awready = write_ready & reg_reset_n;
@@ -126,7 +129,7 @@ module ssm_regs #(parameter COLS = 4) (
     always @(*) begin
         case (read_word)
             WORD_CONFIG:         read_value = {28'd0, CONFIG_COLS};
-            WORD_STATUS:         read_value = {28'd0, handoff_valid, discard, tag_error, busy};
+            WORD_STATUS:         read_value = {22'd0, saturation, handoff_valid, discard, tag_error, busy};
             WORD_SEQ_LEN:        read_value = {16'd0, seq_len_reg};
             WORD_SHIFT_SCORE:    read_value = {26'd0, shift_score_reg};
             WORD_SHIFT_KEY:      read_value = {26'd0, shift_key_reg};
@@ -189,10 +192,13 @@ module ssm_regs #(parameter COLS = 4) (
             clear_tag_error_reg <= 1'b0;
             clear_discard_reg <= 1'b0;
             clear_stats_reg <= 1'b0;
+            clear_saturation_reg <= 6'd0;
         end else begin
             clear_tag_error_reg <= write_low & (write_word == WORD_STATUS) & s_axil_wdata[1];
             clear_discard_reg <= write_low & (write_word == WORD_STATUS) & s_axil_wdata[2];
             clear_stats_reg <= write_low & (write_word == WORD_CONTROL) & s_axil_wdata[0];
+            clear_saturation_reg[3:0] <= {4{write_low & (write_word == WORD_STATUS)}} & s_axil_wdata[7:4];
+            clear_saturation_reg[5:4] <= {2{write_high & (write_word == WORD_STATUS)}} & s_axil_wdata[9:8];
         end
     end
 
@@ -208,5 +214,6 @@ module ssm_regs #(parameter COLS = 4) (
     assign clear_tag_error = clear_tag_error_reg;
     assign clear_discard = clear_discard_reg;
     assign clear_stats = clear_stats_reg;
+    assign clear_saturation = clear_saturation_reg;
 
 endmodule

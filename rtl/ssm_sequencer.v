@@ -25,7 +25,10 @@ module ssm_sequencer #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW =
     output wire [15:0]          chunk_cycles,
     output wire [15:0]          handoff_cycles,
     output wire                 handoff_valid,
-    output wire [15:0]          chunk_count
+    output wire [15:0]          chunk_count,
+    input  wire [5:0]           saturation_found,
+    input  wire [5:0]           clear_saturation,
+    output wire [5:0]           saturation
 );
 
     localparam KIND_SCORE = 2'd0;
@@ -456,5 +459,17 @@ module ssm_sequencer #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW =
 
     assign handoff_cycles = worst_handoff;
     assign handoff_valid = handoff_seen;
+
+    // sticky saturation flags, a set beats a clear in the same cycle
+    reg [5:0] saturation_flags;
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            saturation_flags <= 6'd0;
+        else
+            saturation_flags <= saturation_found | (saturation_flags & ~clear_saturation);
+    end
+
+    assign saturation = saturation_flags;
 
 endmodule

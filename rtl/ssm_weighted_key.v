@@ -20,7 +20,8 @@ module ssm_weighted_key (
     output wire [127:0] wkey_wdata,
     output wire         kw_done,
     output wire [16:0]  last_decay0,
-    output wire [16:0]  last_decay1
+    output wire [16:0]  last_decay1,
+    output wire         saturation
 );
     // K words arrive at most one in four cycles and wait in two slots for their decay factor
     reg       write_slot;
@@ -285,6 +286,11 @@ module ssm_weighted_key (
     wire        [5:0]  shift = product_half ? shift_key1 : shift_key0;
     wire        [63:0] saturated;
 
+    // |k * D| <= 2^23 leaves no saturation from a shift of 9 on
+    wire        shift_small = ~shift[5] & ~shift[4] & (~shift[3] | (shift[2:0] == 3'd0));
+    wire [7:0]  from_shift = 8'hff << shift[3:0];
+    wire [3:0]  feature_saturation_next;
+
     genvar e;
     genvar i;
     generate
@@ -353,6 +359,16 @@ module ssm_weighted_key (
             wire [15:0] limit = quotient[23] ? 16'h8000 : 16'h7fff;
 
             assign saturated[16*e+15:16*e] = (upper_ones | upper_zeros) ? rounded : limit;
+
+            // saturation check on the product, the result's sign bit is product bit 15 + shift
+            wire top_any = |(product[22:15] & from_shift);
+            wire top_ones = &(product[22:15] | ~from_shift);
+            wire above_ones = &(product[22:16] | ~from_shift[6:0]);
+            wire carry = &({product[6:0], 1'b0} | ~from_shift) & (&product[14:7]) & (&(product[22:15] | from_shift));
+            wire over = ~product[23] & (top_any | carry);
+            wire under = product[23] & ~(top_ones | (above_ones & carry));
+
+            assign feature_saturation_next[e] = shift_small & (over | under);
         end
     endgenerate
 
@@ -367,6 +383,22 @@ module ssm_weighted_key (
         write_high <= saturated;
     end
 
+    // one check per feature, then one for the job
+    reg [3:0] feature_saturation;
+    reg       saturation_seen;
+
+    always @(posedge clk) begin
+        feature_saturation <= feature_saturation_next & {4{product_valid}};
+    end
+
+    always @(posedge clk) begin
+        if (!reset_n)
+            saturation_seen <= 1'b0;
+        else
+            saturation_seen <= |feature_saturation;
+    end
+
+    assign saturation = saturation_seen;
     assign wkey_ce = write_valid;
     assign wkey_we = write_valid;
     assign wkey_addr = write_address;

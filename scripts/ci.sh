@@ -31,12 +31,6 @@ step checksums-bad make compare-checksums-bad
 step early signoff run signoff/semeru_ssm.toml --early build/flow/global_place.odb --out build/signoff/ci-early
 step reset-four-state make bench-icarus-reset
 
-# function checks of ECO 1 on the patched copy, on the flow's cores once the flow is done
-step eco1-src make eco-src
-step eco1-function taskset -c "${CI_FLOW_CPUS:-0-7}" signoff run signoff/semeru_ssm_eco1.toml \
-    --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-function -j 6
-grep -E '^(PASS|FAIL) |^SIGNOFF|figures:' build/ci/eco1-function.log
-
 if wait $function_pid; then
     passed=$((passed + 1))
     echo "PASS  function  $(( $(date +%s) - start )) s"

@@ -27,8 +27,10 @@ module semeru_ssm_tb;
     localparam REG_HANDOFF_CYCLES = 8'h28;
     localparam REG_CHUNKS = 8'h2C;
 
-    localparam COMMAND_DEPTH = 16384;
-    localparam EXPECTED_DEPTH = 8192;
+    localparam STATUS_FLAGS = 32'h3F0;
+
+    localparam COMMAND_DEPTH = 32768;
+    localparam EXPECTED_DEPTH = 16384;
     localparam PROGRESS_LIMIT = 40000;
     localparam IDLE_LIMIT = 80000;
 
@@ -164,6 +166,7 @@ module semeru_ssm_tb;
     reg  [31:0]  worst_interval;
     reg          output_held;
     reg  [136:0] output_held_beat;
+    reg  [31:0]  output_cycle;
 
     // register port monitors
     reg  [31:0]  aw_count;
@@ -272,6 +275,7 @@ module semeru_ssm_tb;
             output_held_beat <= {m_axis_tlast, m_axis_tuser, m_axis_tdata};
 
             if (m_axis_tvalid && m_axis_tready) begin
+                output_cycle <= cycle;
                 if (core_in_reset)
                     fail("output beat sent during core reset");
                 if (expect_index >= segment_end)
@@ -588,6 +592,7 @@ module semeru_ssm_tb;
         reg [31:0] r_start;
         reg [31:0] released;
         reg [31:0] released_edge;
+        reg [31:0] probe_mask;
         integer hold;
         integer count;
         integer first;
@@ -595,6 +600,7 @@ module semeru_ssm_tb;
         begin
             hold = {16'd0, command[143:128]};
             count = {16'd0, command[15:0]};
+            probe_mask = command[145] ? {22'd0, command[155:146]} : 32'hFFFFFFFF;
             first = pointer;
             pointer = pointer + count;
             if (command[144]) begin
@@ -646,9 +652,9 @@ module semeru_ssm_tb;
                     if (ar_edge - released_edge != REG_RELEASE_EDGES - 1 || aw_edge - released_edge != REG_RELEASE_EDGES - 1)
                         fail($sformatf("read and write waiting at the end of a register reset accepted at reg_clk edges %0d and %0d after the release, expected %0d",
                             ar_edge - released_edge + 1, aw_edge - released_edge + 1, REG_RELEASE_EDGES));
-                    if (last_rdata != command[95:64] || last_rresp != 2'd0 || last_bresp != 2'd0)
-                        fail($sformatf("first access after register reset: read %08h response %0d, write response %0d",
-                            last_rdata, last_rresp, last_bresp));
+                    if ((last_rdata & probe_mask) != command[95:64] || last_rresp != 2'd0 || last_bresp != 2'd0)
+                        fail($sformatf("first access after register reset: read of %02h %08h (mask %08h) response %0d, write response %0d, expected %08h",
+                            command[103:96], last_rdata, probe_mask, last_rresp, last_bresp, command[95:64]));
                     $display("register reset ends at cycle %0d, waiting read and write accepted at reg_clk edge %0d",
                         released, ar_edge - released_edge + 1);
                 end
@@ -1045,6 +1051,21 @@ module semeru_ssm_tb;
         end
     endtask
 
+    task automatic wait_status(input [15:0] value, input [15:0] mask);
+        reg [31:0] data;
+        reg [1:0] response;
+        reg [31:0] start;
+        begin
+            start = cycle;
+            axi_read(REG_STATUS, data, response);
+            while ((data & {16'd0, mask}) != {16'd0, value}) begin
+                if (cycle - start > 2 * chunk_bound)
+                    fail($sformatf("STATUS still %08h, waiting for %04h (mask %04h)", data, value, mask));
+                axi_read(REG_STATUS, data, response);
+            end
+        end
+    endtask
+
     // cycle of the last output beat of a sequence's chunk
     task automatic chunk_anchor(input [31:0] base, input integer chunk, output [31:0] anchor);
         reg [31:0] outputs;
@@ -1194,6 +1215,191 @@ module semeru_ssm_tb;
         end
     endtask
 
+    // core reset with a STATUS read at the third clk edge after the release, the first at which a transfer
+    // can complete. The release moves by a cycle where needed so that this edge is also a reg_clk edge.
+    task automatic core_reset_read(input [159:0] command);
+        reg [159:0] beat;
+        reg [31:0] start;
+        reg [31:0] released;
+        reg [31:0] read_edge;
+        reg [31:0] mask;
+        reg [31:0] data;
+        begin
+            beat = commands[pointer];
+            pointer = pointer + 1;
+            if (beat[159:156] != OP_BEAT)
+                fail("case file: a core reset must be followed by a beat");
+            mask = {22'd0, command[121:112]};
+            released = cycle + {16'd0, command[143:128]};
+            if (released[0] != register_phase)
+                released = released + 1;
+            read_edge = released + CORE_RELEASE_EDGES - 1;
+            rst_n = 1'b0;
+            jump_start = command[31:0];
+            jump_end = command[63:32];
+            jump_request = !jump_request;
+            s_axis_tdata = beat[127:0];
+            s_axis_tuser = beat[131:128];
+            s_axis_tvalid = 1'b1;
+            start = input_count;
+            fork
+                begin
+                    while (cycle < released)
+                        @(negedge clk);
+                    rst_n = 1'b1;
+                end
+                begin
+                    check_read(REG_STATUS, 32'd0, 32'h3FF, 2'd0);
+                    read_at(REG_STATUS, read_edge, data);
+                    if ((data & mask) != command[105:96])
+                        fail($sformatf("STATUS %08h in the first cycle after a core reset, expected %08h (mask %08h)",
+                            data, command[105:96], mask));
+                end
+                begin
+                    while (input_count == start) begin
+                        @(negedge clk);
+                        if (rst_n && cycle - released > 8)
+                            fail("beat waiting at the end of a core reset was not accepted");
+                    end
+                    s_axis_tvalid = 1'b0;
+                end
+            join
+            if (input_cycle - released != CORE_RELEASE_EDGES - 1)
+                fail($sformatf("beat waiting at the end of a core reset accepted at clk edge %0d after the release, expected %0d",
+                    input_cycle - released + 1, CORE_RELEASE_EDGES));
+            $display("core reset ends at cycle %0d, STATUS read %08h at clk edge %0d after the release", released, data,
+                ar_cycle - released + 1);
+        end
+    endtask
+
+    // one trial of a flag sweep: a core reset, the stimulus and, with clear set, a W1C of the flag taken
+    // offset cycles from the stimulus' first output beat. The calibration trials measure where that beat
+    // falls, and the release parity decides which offsets land on a reg_clk edge.
+    reg  [31:0]  sweep_reference [0:1];
+    integer      sweep_last_set;
+
+    task automatic flag_trial(input [159:0] command, input integer first, input integer count, input integer parity,
+            input clear, input integer offset, output [31:0] reference, output seen);
+        reg [31:0] released;
+        reg [31:0] write_edge;
+        reg [31:0] flag;
+        reg [31:0] data;
+        reg [1:0] response;
+        integer beat;
+        begin
+            flag = 32'd1 << command[84:80];
+            rst_n = 1'b0;
+            jump_start = command[31:0];
+            jump_end = command[63:32];
+            jump_request = !jump_request;
+            repeat ({16'd0, command[143:128]}) @(negedge clk);
+            if (cycle[0] != parity[0])
+                @(negedge clk);
+            rst_n = 1'b1;
+            released = cycle;
+            write_edge = released + sweep_reference[parity] + offset;
+            fork
+                begin
+                    for (beat = first; beat < first + count; beat = beat + 1)
+                        present_beat(commands[beat]);
+                end
+                begin
+                    while (expect_index != command[31:0] + 1) begin
+                        @(negedge clk);
+                        if (cycle - released > 2 * chunk_bound)
+                            fail("no output from the sweep stimulus");
+                    end
+                    reference = output_cycle - released;
+                end
+                begin
+                    if (clear)
+                        write_at(REG_STATUS, flag, write_edge);
+                end
+            join
+            while (cycle < (clear && write_edge > released + reference ? write_edge : released + reference) + 12)
+                @(negedge clk);
+            axi_read(REG_STATUS, data, response);
+            seen = (data & flag) != 0;
+            if ((data & STATUS_FLAGS & ~flag) != 0)
+                fail($sformatf("STATUS %08h after the sweep stimulus, only flag %0d may be set", data, command[84:80]));
+        end
+    endtask
+
+    // Saturation flag against its clear. A run of saturating values ends shortly before the stimulus'
+    // first output beat. A clear taken at or before the run's last value must leave the flag set and one
+    // taken after it must clear it, so the outcome changes exactly once over the sweep. With [104] set the
+    // run ends 8 / C - 1 intra tiles of 8 steps before the previous sweep's, and the change moves by that.
+    task automatic flag_sweep(input [159:0] command);
+        reg [31:0] reference;
+        reg seen;
+        integer first;
+        integer count;
+        integer parity;
+        integer offset;
+        integer earliest;
+        integer latest;
+        integer last_set;
+        integer first_clear;
+        integer distance;
+        begin
+            count = {16'd0, command[79:64]};
+            first = pointer;
+            pointer = pointer + count;
+            earliest = -{24'd0, command[95:88]};
+            latest = {24'd0, command[103:96]};
+
+            // calibration at both release parities
+            for (parity = 0; parity < 2; parity = parity + 1) begin
+                flag_trial(command, first, count, parity, 1'b0, 0, reference, seen);
+                sweep_reference[parity] = reference;
+                if (!seen)
+                    fail($sformatf("flag %0d not set by the sweep stimulus", command[84:80]));
+            end
+            $display("sweep stimulus: first output beat %0d and %0d cycles after the release", sweep_reference[0],
+                sweep_reference[1]);
+
+            last_set = earliest - 1;
+            first_clear = latest + 1;
+            for (offset = earliest; offset <= latest; offset = offset + 1) begin
+                if (((sweep_reference[0] + offset) & 1) == register_phase)
+                    parity = 0;
+                else if (((sweep_reference[1] + offset + 1) & 1) == register_phase)
+                    parity = 1;
+                else
+                    fail("no release parity puts the clear on a reg_clk edge");
+                flag_trial(command, first, count, parity, 1'b1, offset, reference, seen);
+                if (reference != sweep_reference[parity])
+                    fail($sformatf("sweep stimulus gave its first output beat %0d cycles after the release, %0d before",
+                        reference, sweep_reference[parity]));
+                $display("flag %0d cleared %0d cycles from the first output beat: %0s", command[84:80], offset,
+                    seen ? "set" : "clear");
+                if (seen && first_clear <= latest)
+                    fail($sformatf("flag %0d left clear by a clear %0d cycles from the first output beat but set by one at %0d",
+                        command[84:80], first_clear, offset));
+                if (seen)
+                    last_set = offset;
+                else if (first_clear > latest)
+                    first_clear = offset;
+            end
+            if (last_set < earliest)
+                fail($sformatf("flag %0d cleared by a clear %0d cycles before the first output beat", command[84:80], -earliest));
+            if (first_clear > latest)
+                fail($sformatf("flag %0d still set after a clear %0d cycles after the first output beat", command[84:80], latest));
+
+            // the block's first beat holds the value drained last, so the run ends before it
+            if (last_set >= 0)
+                fail($sformatf("flag %0d set after a clear at or after the first output beat (%0d)", command[84:80], last_set));
+            $display("last clear that leaves flag %0d set: %0d cycles before the first output beat", command[84:80], -last_set);
+            if (command[104]) begin
+                distance = 8 * (8 / columns - 1);
+                if (sweep_last_set - last_set != distance)
+                    fail($sformatf("run ends moved by %0d cycles between the sweeps, expected %0d", sweep_last_set - last_set,
+                        distance));
+            end
+            sweep_last_set = last_set;
+        end
+    endtask
+
     // four-state check of the control outputs after reset, for Icarus
     task automatic unknown_outputs;
         reg [31:0] data;
@@ -1284,6 +1490,7 @@ module semeru_ssm_tb;
         worst_interval = 0;
         output_held = 1'b0;
         output_held_beat = 0;
+        output_cycle = 0;
         aw_count = 0;
         w_count = 0;
         b_count = 0;
@@ -1310,6 +1517,7 @@ module semeru_ssm_tb;
         register_phase = 1'b0;
         meet_chunk_time = 0;
         meet_handoff = 0;
+        sweep_last_set = 0;
         output_phase = 0;
         output_stalling = 1'b0;
         output_hold = 1'b0;
@@ -1351,11 +1559,11 @@ module semeru_ssm_tb;
 
         begin
             commands[0] = {160{1'b1}};
-            $readmemh({"tests/cases/", case_name, ".hex"}, commands);
-            $readmemh({"tests/cases/", case_name, ".exp.hex"}, expected);
+            $readmemh({"build/eco1/src/tests/cases/", case_name, ".hex"}, commands);
+            $readmemh({"build/eco1/src/tests/cases/", case_name, ".exp.hex"}, expected);
             command = commands[0];
             if (command[159:156] != OP_HEADER)
-                fail({"no case file tests/cases/", case_name, ".hex"});
+                fail({"no case file build/eco1/src/tests/cases/", case_name, ".hex"});
             watchdog_limit = {6'd0, command[143:128], 10'd0};
             input_profile = command[3:0];
             output_profile = command[7:4];
@@ -1401,10 +1609,17 @@ module semeru_ssm_tb;
                         loop_next;
                     else if (command[128])
                         wait_chunks(command[31:0]);
+                    else if (command[131])
+                        wait_status(command[15:0], command[31:16]);
                     else
                         repeat (command[31:0]) @(negedge clk);
                 end
-                OP_CORE_RESET: core_reset(command);
+                OP_CORE_RESET: begin
+                    if (command[144])
+                        core_reset_read(command);
+                    else
+                        core_reset(command);
+                end
                 OP_REG_RESET: register_reset(command);
                 OP_SAME: begin
                     if (command[136])
@@ -1415,6 +1630,8 @@ module semeru_ssm_tb;
                 OP_RACE: begin
                     if (command[155:152] == 4'd1)
                         clear_meets_chunk_end(command);
+                    else if (command[155:152] == 4'd2)
+                        flag_sweep(command);
                     else
                         race(command);
                 end

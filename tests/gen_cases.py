@@ -12,7 +12,8 @@ import ssm_model as model  # noqa: E402
 from ssm_model import (  # noqa: E402
     REG_CONFIG, REG_CONTROL, REG_STATUS, REG_SEQ_LEN, REG_SHIFT_SCORE, REG_SHIFT_KEY,
     REG_SHIFT_STATE, REG_SHIFT_CARRY, REG_SHIFT_OUT, REG_CHUNK_CYCLES, REG_HANDOFF_CYCLES,
-    REG_CHUNKS, STATUS_TAG_ERROR, STATUS_DISCARD, Shifts,
+    REG_CHUNKS, STATUS_TAG_ERROR, STATUS_DISCARD, STATUS_SAT_SCORE, STATUS_SAT_KEY, STATUS_SAT_STATE,
+    STATUS_SAT_CARRY, STATUS_SAT_OUT, STATUS_SAT_UPDATE, STATUS_SATURATION, Shifts,
 )
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
@@ -53,6 +54,9 @@ CHUNKS_WRAP = 1 << 16
 
 USER_SEQUENCE_START = 0b1100
 USER_CHUNK_START = 0b0100
+
+# STATUS bits that the model predicts at any time
+STATUS_PREDICTED = STATUS_TAG_ERROR | STATUS_DISCARD | STATUS_SATURATION
 
 
 class Case:
@@ -147,6 +151,9 @@ class Case:
     def wait_chunks(self, count):
         self.add(OP_WAIT, 1, count)
 
+    def wait_status(self, value, mask):
+        self.add(OP_WAIT, 8, value | (mask << 16))
+
     def stats(self, chunks=None, handoff_valid=None, figures=False, from_output=False):
         arg = 0
         payload = 0
@@ -163,17 +170,28 @@ class Case:
         self.add(OP_STATS, arg, payload)
 
     # resets
-    def core_reset(self, cycles):
+    # read_mask adds a STATUS read in the first cycle after the reset
+    def core_reset(self, cycles, read_mask=None):
         self.model.core_reset()
         start = self.produced()
-        index = self.add(OP_CORE_RESET, cycles,
-                         start | (self.model.registers[REG_SEQ_LEN] << 64))
+        arg = cycles
+        payload = start | (self.model.registers[REG_SEQ_LEN] << 64)
+        if read_mask is not None:
+            arg |= 1 << 16
+            payload |= ((self.model.status() & read_mask) << 96) | (read_mask << 112)
+        index = self.add(OP_CORE_RESET, arg, payload)
         self.resets.append((index, len(self.model.segments) - 1))
 
-    def register_reset(self, cycles, beats, probe_shift_out, pending_shift_key=None):
+    # status_mask makes the read waiting at the release one of STATUS instead of SEQ_LEN
+    def register_reset(self, cycles, beats, probe_shift_out, pending_shift_key=None, status_mask=None):
         arg = cycles
-        payload = len(beats) | (probe_shift_out << 32) | (32 << 64)
-        payload |= REG_SEQ_LEN << 96
+        if status_mask is None:
+            payload = len(beats) | (probe_shift_out << 32) | (32 << 64)
+            payload |= REG_SEQ_LEN << 96
+        else:
+            arg |= (1 << 17) | (status_mask << 18)
+            payload = len(beats) | (probe_shift_out << 32) | ((self.model.status() & status_mask) << 64)
+            payload |= REG_STATUS << 96
         payload |= REG_SHIFT_OUT << 104
         if pending_shift_key is not None:
             arg |= 1 << 16
@@ -202,6 +220,20 @@ class Case:
     def clear_meeting(self, beats, chunks):
         self.add(OP_RACE, 1 << 24, len(beats) | (chunks << 16))
         self.send(beats)
+
+    # The bench sends the sequence after a core reset once per trial and clears the flag at each offset
+    # from `earliest` cycles before its first output beat to `latest` after. The last clear follows every
+    # saturation, so the flag ends clear.
+    def flag_sweep(self, beats, bit, earliest, latest, compare=False, hold=8):
+        self.model.core_reset()
+        start = self.produced()
+        payload = start | (len(beats) << 64) | (bit << 80) | (earliest << 88) | (latest << 96)
+        payload |= (1 if compare else 0) << 104
+        index = self.add(OP_RACE, hold | (2 << 24), payload)
+        self.resets.append((index, len(self.model.segments) - 1))
+        self.waits += (earliest + latest + 3) * 1500
+        self.send(beats)
+        self.model.write_register(REG_STATUS, 1 << bit)
 
     def pending_writes(self, first, second):
         (address_a, data_a), (address_b, data_b) = first, second
@@ -318,6 +350,188 @@ def small_carried(rng):
     decay[32] = 8 * 4096 + int(rng.integers(1, 4096))
     decay[33:] = rng.integers(0, 800, size=length - 33)
     return pattern_head(q, k, v, decay, Shifts(16, 16, 3, 2, 0))
+
+
+def dot_pair(target):
+    """Two INT8 vectors of eight features whose dot product is exactly target, with feature 7 left at zero."""
+    query = np.zeros(8, dtype=np.int64)
+    key = np.zeros(8, dtype=np.int64)
+    remaining = target
+    for feature in range(6):
+        if abs(remaining) <= 127:
+            break
+        query[feature] = 127
+        key[feature] = max(-128, min(127, int(remaining / 127)))
+        remaining -= 127 * int(key[feature])
+    query[6] = remaining
+    key[6] = 1
+    return query, key
+
+
+def score_limits(rng, saturate):
+    """Eight tokens whose own scores land on the INT16 limits after a score shift of 17, ties included."""
+    # token t holds its query and key in features 8t to 8t + 7, so only the diagonal scores are not zero,
+    # and token 0's query also meets every later key, which puts the masked scores far beyond the range
+    q = np.zeros((8, 64), dtype=np.int64)
+    k = np.zeros((8, 64), dtype=np.int64)
+    targets = [65534, -65536, -65537, 65533, 65535 if saturate else 65534,
+               int(rng.integers(-20000, 20000)), -65537, int(rng.integers(-20000, 20000))]
+    for token, target in enumerate(targets):
+        q[token, 8 * token:8 * token + 8], k[token, 8 * token:8 * token + 8] = dot_pair(target)
+    for token in range(1, 8):
+        q[0, 8 * token:8 * token + 8] = np.where(k[token, 8 * token:8 * token + 8] < 0, -128, 127)
+    v = rng.integers(-128, 128, size=(8, 64))
+    decay = np.zeros(8, dtype=np.int64)
+    return pattern_head(q, k, v, decay, Shifts(17, 8, 0, 0, 8))
+
+
+def key_limits(rng, saturate):
+    """A whole chunk whose weighted keys reach -32768 and, with the last token's key of 64, just pass 32767."""
+    # with a key shift of 7, k = 64 gives 32768 only where the decay factor is exactly 1.0, at token 31
+    q = rng.integers(-128, 128, size=(32, 64))
+    k = rng.integers(-64, 65, size=(32, 64))
+    k[:31, 0:8] = 64
+    k[31] = rng.integers(-64, 64, size=64)
+    k[31, 1:4] = -64
+    k[31, 4:6] = 63
+    if saturate:
+        k[31, 9] = 64
+    v = rng.integers(-128, 128, size=(32, 64))
+    decay = rng.integers(1, 300, size=32)
+    return pattern_head(q, k, v, decay, Shifts(19, 7, 0, 0, 11))
+
+
+def out_limits(rng, saturate):
+    """Eight tokens whose outputs land on the INT16 limits after an output shift of 1, ties included."""
+    q = np.zeros((8, 64), dtype=np.int64)
+    k = np.zeros((8, 64), dtype=np.int64)
+    v = rng.integers(-6, 7, size=(8, 64))
+    scores = [4369 if saturate else 4681, 4681, 5041, 512, 512, 300, 2000, 900]
+    for token, score in enumerate(scores):
+        q[token, 8 * token:8 * token + 8], k[token, 8 * token:8 * token + 8] = dot_pair(score)
+    # 65535 rounds up to 32768, 65534 and 65533 give 32767 and 32766, -65536 gives -32768
+    v[0, 3] = 15 if saturate else 14
+    v[1, 12] = 14
+    v[2, 21] = 13
+    v[3, 30] = -128
+
+    # -65537 rounds to the even -32768, through a score of 1 between token 4 and token 3's key
+    k[3, 31] = 1
+    q[4, 31] = 1
+    v[4, 39] = -128
+    v[3, 39] = -1
+    decay = np.zeros(8, dtype=np.int64)
+    return pattern_head(q, k, v, decay, Shifts(16, 8, 0, 0, 1))
+
+
+def state_limits(rng, saturate):
+    """Two chunks, the first leaving states whose shift by 1 lands on the INT16 limits, ties included."""
+    # zero decay and a key shift of 16 leave the weighted keys equal to k, so the state is k^T v. Rows 0 to 4
+    # of column 7 are set exactly through token 31, and the small keys and values elsewhere keep every
+    # other state below 61,441.
+    length = 64
+    q = rng.integers(-128, 128, size=(length, 64))
+    k = rng.integers(-15, 16, size=(length, 64))
+    v = rng.integers(-15, 16, size=(length, 64))
+    k[:32, 0:5] = rng.integers(-128, 128, size=(32, 5))
+    v[:32, 7] = rng.integers(-128, 128, size=32)
+    v[31, 7] = 1
+    targets = (-65537, -65536, 65534, 65533, 65535 if saturate else 65534)
+    for row, target in enumerate(targets):
+        while True:
+            error = target - int(k[:31, row] @ v[:31, 7])
+            if -128 <= error <= 127:
+                break
+            token = int(rng.integers(0, 31))
+            step = int(np.sign(error) * np.sign(v[token][7]))
+            k[token][row] = min(127, max(-128, int(k[token][row]) + step * 16))
+        k[31][row] = error
+    decay = np.zeros(length, dtype=np.int64)
+    return pattern_head(q, k, v, decay, Shifts(22, 16, 1, 16, 14))
+
+
+def carry_limits(rng, saturate):
+    """Two chunks whose carried term for token 0 of the second reaches 32768 (or 32767) with no carry shift."""
+    # Cs = C x D(b(i)) with D(b(0)) = 1.0 passes 2^31 - 1 exactly when C reaches 32768. Column 5 of the
+    # state is large, and its row 40 is exactly 1 so that C can be trimmed to the unit.
+    length = 64
+    q = rng.integers(-128, 128, size=(length, 64))
+    k = rng.integers(-5, 6, size=(length, 64))
+    v = rng.integers(-1, 2, size=(length, 64))
+    v[:32, 5] = rng.choice([-1, 1], size=32) * rng.integers(100, 128, size=32)
+    k[:32, 40] = 0
+    k[31, 40] = 1
+    v[31, 5] = 1
+    q[33:] = rng.integers(-1, 2, size=(length - 33, 64))
+    decay = np.zeros(length, dtype=np.int64)
+    decay[33:] = rng.integers(1, 2000, size=length - 33)
+    head = pattern_head(q, k, v, decay, Shifts(22, 16, 0, 0, 17))
+
+    # token 0 of the second chunk: its query picks column 5 and is then trimmed to the target
+    state = model.chunk_forward(q[:32], k[:32], v[:32], decay[:32], None, True, head.shifts)[1]
+    column = state[:, 5]
+    target = 32768 if saturate else 32767
+    query = np.zeros(64, dtype=np.int64)
+    while True:
+        error = target - int(np.delete(query, 40) @ np.delete(column, 40))
+        if -128 <= error <= 127:
+            break
+        row = int(rng.integers(0, 64))
+        if row == 40 or column[row] == 0:
+            continue
+        step = int(np.sign(error) * np.sign(column[row]))
+        query[row] = min(127, max(-128, int(query[row]) + step))
+    query[40] = error
+    q[32] = query
+    return head
+
+
+def update_limit(rng, chunks):
+    """Zero decay and keys of -128 in row 9 with values of -128 in column 20: that state gains exactly
+    2^27 a chunk and passes 2^31 - 1 in chunk 16, while every other state stays far inside the range."""
+    length = 32 * chunks
+    q = rng.integers(-4, 5, size=(length, 64))
+    k = rng.integers(-127, 128, size=(length, 64))
+    v = rng.integers(-128, 128, size=(length, 64))
+    k[:, 9] = -128
+    v[:, 20] = -128
+    decay = np.zeros(length, dtype=np.int64)
+    return pattern_head(q, k, v, decay, Shifts(16, 8, 16, 16, 10))
+
+
+def key_probe(rng, tokens, lane, shift, negative):
+    """A short chunk whose one saturating weighted key lies in feature lane `lane` (features 8rb + lane) and
+    passes the range for `shift` by a single bit above the kept ones, or by a single zero when negative."""
+    # With zero decay the factor is 1.0 and Kw = k x 2^(16 - shift). For no shift a decay of 1.0 on the
+    # last token halves the factor of the others, so that k = 1 gives 2^15.
+    q = rng.integers(-128, 128, size=(tokens, 64))
+    v = rng.integers(-128, 128, size=(tokens, 64))
+    decay = np.zeros(tokens, dtype=np.int64)
+    if shift == 0:
+        decay[-1] = 4096
+        k = rng.integers(-1, 1, size=(tokens, 64))
+        k[-1] = 0
+        token = tokens - 2
+        value = -2 if negative else 1
+    else:
+        half = 1 << (shift - 1)
+        k = rng.integers(-half, half, size=(tokens, 64))
+        token = tokens - 1
+        value = -half - 1 if negative else half
+    k[token, 8 * int(rng.integers(0, 8)) + lane] = value
+    return pattern_head(q, k, v, decay, Shifts(22, shift, 0, 0, 11))
+
+
+def output_run(rng, columns):
+    """Eight tokens whose outputs in the first `columns` features all saturate, and nothing else does."""
+    # positive queries and keys make every score of the block positive, so a value column of one sign
+    # drives the whole column of outputs far past the range after the output shift of 4
+    q = rng.integers(20, 31, size=(8, 64))
+    k = rng.integers(20, 31, size=(8, 64))
+    v = rng.integers(-1, 2, size=(8, 64))
+    v[:, :columns] = np.where(np.arange(columns) % 2, -128, 127)
+    decay = np.zeros(8, dtype=np.int64)
+    return pattern_head(q, k, v, decay, Shifts(17, 8, 0, 0, 4))
 
 
 def decay_beat(rng):
@@ -810,6 +1024,253 @@ def unknown_outputs():
     case.finish()
 
 
+def settle(case):
+    """Waits for the last expected beat, then for BUSY to fall."""
+    # BUSY rises a few cycles after the beat that completes a half, so a STATUS read just after that
+    # beat can still find the block idle
+    case.wait_out(case.produced())
+    case.wait_idle()
+
+
+def check_flags(case, flags):
+    """Stops the generator when a stimulus does not saturate exactly the results it was built for."""
+    if case.model.saturation != flags:
+        raise ValueError("%s: flags %03x, built for %03x" % (case.name, case.model.saturation, flags))
+
+
+def clear_flag(case, flag):
+    """Reads the set flag, writes 1 to every flag with the flag's byte lane strobe low, then clears it."""
+    lane = 1 if flag >= STATUS_SAT_OUT else 0
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, STATUS_SATURATION, 0xF & ~(1 << lane))
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, flag, 1 << lane)
+    case.read_status(STATUS_PREDICTED)
+
+
+def flag_run(name, seed, build, flag):
+    rng = np.random.default_rng(seed)
+    case = Case(name)
+    case.read_status(STATUS_PREDICTED)
+    case.head(build(rng, True))
+    settle(case)
+    check_flags(case, flag)
+    clear_flag(case, flag)
+    return case
+
+
+def flag_score():
+    flag_run("flag_score", 1201, score_limits, STATUS_SAT_SCORE).finish()
+
+
+def flag_key():
+    rng = np.random.default_rng(1202)
+    case = Case("flag_key")
+    case.read_status(STATUS_PREDICTED)
+
+    # Each chunk is dropped by a core reset once its weighted keys have set the flag, which saves the rest
+    # of its compute. The first is a whole chunk, where only token 31 has a decay factor of 1.0.
+    probes = [key_limits(rng, True)]
+
+    # Every feature lane at every key shift, with both signs. The saturating key sits on the last token or
+    # the one before it, so a chunk whose token count is taken wrongly loses it.
+    lengths = (2, 5, 13, 7, 4, 6, 12, 14, 3, 21, 2, 5, 29, 4, 6, 13)
+    for negative in (False, True):
+        for shift in range(8):
+            for lane in range(8):
+                tokens = lengths[(8 * shift + lane + negative) % len(lengths)]
+                probes.append(key_probe(rng, tokens, lane, shift, negative))
+    for number, head in enumerate(probes):
+        case.set_registers(head.length, head.shifts)
+        beats = model.input_beats(head)
+        if number:
+            case.core_reset(8)
+        case.send(beats)
+        check_flags(case, STATUS_SAT_KEY)
+        case.wait_status(STATUS_SAT_KEY, STATUS_PREDICTED)
+        if not number:
+            clear_flag(case, STATUS_SAT_KEY)
+
+    # a last reset with only a sequence start behind it, so that no chunk is left to compute
+    case.core_reset(8)
+    case.beat(model.input_beats(probes[0])[0][0], USER_SEQUENCE_START)
+    case.wait_idle()
+    case.read_status(STATUS_PREDICTED)
+    case.finish()
+
+
+def flag_state():
+    case = flag_run("flag_state", 1203, state_limits, STATUS_SAT_STATE)
+
+    # A new sequence reads its state as zero, whatever the last one left in the state macros. With no
+    # state shift, the state left above would saturate if it were used.
+    rng = np.random.default_rng(1213)
+    case.head(typical_head(rng, 32, Shifts(22, 16, 0, 16, 14)))
+    settle(case)
+    check_flags(case, 0)
+    case.read_status(STATUS_PREDICTED)
+    case.finish()
+
+
+def flag_carry():
+    flag_run("flag_carry", 1204, carry_limits, STATUS_SAT_CARRY).finish()
+
+
+def flag_out():
+    flag_run("flag_out", 1205, out_limits, STATUS_SAT_OUT).finish()
+
+
+def flag_update():
+    rng = np.random.default_rng(1206)
+    case = Case("flag_update")
+
+    # the state reaches 15 x 2^27 after chunk 15 and passes 2^31 - 1 only in chunk 16, which waits for its
+    # last beat so that STATUS can be read between the two
+    head = update_limit(rng, 16)
+    beats = model.input_beats(head)
+    case.set_registers(head.length, head.shifts)
+    case.send(beats[:-1])
+    case.wait_chunks(15)
+    case.wait(40)
+    check_flags(case, 0)
+    case.read_status(STATUS_PREDICTED)
+    case.send(beats[-1:])
+    settle(case)
+    check_flags(case, STATUS_SAT_UPDATE)
+    clear_flag(case, STATUS_SAT_UPDATE)
+    case.finish()
+
+
+def flag_quiet():
+    rng = np.random.default_rng(1207)
+    case = Case("flag_quiet")
+
+    # results on their limits, ties included, and a short sequence with noisy decays
+    for build in (score_limits, key_limits, out_limits, state_limits, carry_limits):
+        case.head(build(rng, False))
+        case.read_status(STATUS_PREDICTED)
+    head = typical_head(rng, 45, Shifts(20, 10, 12, 16, 10))
+    case.set_registers(head.length, head.shifts)
+    case.send(noisy_decays(rng, model.input_beats(head), head.length))
+
+    # Five tokens of keys 0 and -1 with shifts that leave no margin. The buffer half still holds
+    # full-range values of the heads above, which would saturate the scores, weighted keys and outputs
+    # if the missing tokens were read from it.
+    q = rng.integers(-1, 2, size=(5, 64))
+    k = rng.integers(-1, 1, size=(5, 64))
+    v = rng.integers(-128, 128, size=(5, 64))
+    case.head(pattern_head(q, k, v, np.zeros(5, dtype=np.int64), Shifts(8, 1, 0, 0, 9)))
+    settle(case)
+    check_flags(case, 0)
+    case.stats(chunks=case.model.chunks)
+    case.read_status(STATUS_PREDICTED)
+    case.finish()
+
+
+def flag_strobe():
+    rng = np.random.default_rng(1208)
+    case = Case("flag_strobe")
+
+    # every flag but SAT_UPDATE, in both byte lanes
+    case.head(model.random_head(rng, 64, Shifts(0, 0, 0, 0, 0)))
+    settle(case)
+    check_flags(case, STATUS_SATURATION & ~STATUS_SAT_UPDATE)
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, STATUS_SATURATION, 0b0000)
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, STATUS_SATURATION, 0b1101)
+    case.read_status(STATUS_PREDICTED)
+
+    # SAT_SCORE and SAT_KEY again, beside SAT_OUT
+    case.head(model.random_head(rng, 32, Shifts(0, 0, 16, 16, 30)))
+    settle(case)
+    check_flags(case, STATUS_SAT_SCORE | STATUS_SAT_KEY | STATUS_SAT_OUT)
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, STATUS_SATURATION, 0b1110)
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, STATUS_SAT_SCORE, 0b0001)
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, 0xFFFFFFFF & ~STATUS_SATURATION)
+    case.read_status(STATUS_PREDICTED)
+    case.write(REG_STATUS, STATUS_SAT_KEY, 0b0001)
+    check_flags(case, 0)
+    case.read_status(STATUS_PREDICTED)
+    case.finish()
+
+
+def flag_meet():
+    rng = np.random.default_rng(1209)
+    case = Case("flag_meet")
+
+    # every output of feature block 0 saturates, so SAT_OUT is set in every cycle of the block's intra
+    # drains. The second stimulus saturates column 0 alone, whose values leave with the first intra tile.
+    every = output_run(rng, 8)
+    first = output_run(rng, 1)
+    case.set_registers(every.length, every.shifts)
+    case.flag_sweep(model.input_beats(every), 8, 56, 6)
+    case.flag_sweep(model.input_beats(first), 8, 56, 6, compare=True)
+    settle(case)
+    check_flags(case, 0)
+    case.read_status(STATUS_PREDICTED)
+    case.finish()
+
+
+def flag_core_reset():
+    rng = np.random.default_rng(1210)
+    case = Case("flag_core_reset")
+    case.head(model.random_head(rng, 32, Shifts(0, 0, 0, 0, 0)))
+    settle(case)
+    case.read_status(STATUS_PREDICTED)
+
+    # reset while the second chunk of a head with no shifts saturates its requantized state on every
+    # carried step, with the next head's start waiting at the port
+    case.head(model.random_head(rng, 64, Shifts(0, 0, 0, 0, 0)))
+    case.wait_out(case.chunk_starts[-1] + 9)
+    head = typical_head(rng, 32, Shifts(22, 0, 16, 16, 12))
+    case.set_registers(head.length, head.shifts)
+    beats = model.input_beats(head)
+    case.core_reset(16, read_mask=STATUS_PREDICTED)
+    case.send(beats[:300])
+    case.read_status(STATUS_PREDICTED)
+    case.send(beats[300:])
+
+    # a head after the reset sets SAT_KEY alone
+    settle(case)
+    check_flags(case, STATUS_SAT_KEY)
+    clear_flag(case, STATUS_SAT_KEY)
+    case.finish()
+
+
+def flag_reg_reset():
+    rng = np.random.default_rng(1211)
+    case = Case("flag_reg_reset")
+    case.head(model.random_head(rng, 32, Shifts(0, 0, 0, 0, 0)))
+    settle(case)
+    flags = STATUS_SAT_SCORE | STATUS_SAT_KEY | STATUS_SAT_OUT
+    check_flags(case, flags)
+    case.read_status(STATUS_PREDICTED)
+
+    # register reset in the second chunk of a head that saturates nothing, with STATUS read first after it
+    head = typical_head(rng, 64, Shifts(20, 10, 12, 16, 10))
+    beats = model.input_beats(head)
+    case.set_registers(head.length, head.shifts)
+    case.send(beats[:388 + 60])
+    case.register_reset(6, beats[388 + 60:388 + 160], 9, status_mask=STATUS_PREDICTED)
+    case.send(beats[388 + 160:])
+    case.read_status(STATUS_PREDICTED)
+    settle(case)
+    check_flags(case, flags)
+    case.read_status(STATUS_PREDICTED)
+
+    # CLEAR_STATS clears the statistics and leaves the flags
+    case.write(REG_CONTROL, 1)
+    case.read_status(STATUS_PREDICTED)
+    case.stats(chunks=0, handoff_valid=False)
+    case.write(REG_STATUS, STATUS_SATURATION, 0b0011)
+    case.read_status(STATUS_PREDICTED)
+    case.finish()
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for name in os.listdir(CASES):
@@ -829,6 +1290,17 @@ def main():
     tags()
     unknown_outputs()
     chunk_wrap()
+    flag_score()
+    flag_key()
+    flag_state()
+    flag_carry()
+    flag_out()
+    flag_update()
+    flag_quiet()
+    flag_strobe()
+    flag_meet()
+    flag_core_reset()
+    flag_reg_reset()
 
 
 if __name__ == "__main__":
