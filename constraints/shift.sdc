@@ -20,7 +20,7 @@ source constraints/interface_shift.sdc
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$register 0 [get_ports reg_rst_n]
 
-# Both resets are asserted asynchronously and released through a two-stage synchronizer, so only the wire
-# from the port to the synchronizer needs a bound and hold is not checked.
+# Both resets enter their domain through a two-stage synchronizer, so only the wire from the port to its
+# first stage needs a bound and hold is not checked.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -10,7 +10,8 @@ set scan_enable [$block findNet scan_en]
 
 # swap every plain flop for its scan twin, data, clock and output kept
 # The kit's scan flop has only QN, like the plain flops that synthesis is allowed, so the swap is one to one.
-# The reset synchronizer flops have an asynchronous reset, have no scan twin and stay as they are.
+# The reset synchronizer flops stay plain flops, so that each stage feeds only the next and no chain
+# starts or ends on one.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -18,6 +19,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  if {[regexp {^u_(core|reg)_reset\.} $name]} {
+    continue
+  }
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]

@@ -72,6 +72,8 @@ module ssm_in_stream #(parameter CFGW = 38) (
     reg  [7:0]      address_reg;
     reg  [127:0]    data_reg;
     wire            data_clk;
+    reg             second_word;
+    wire [511:0]    pair_data;
     reg             decay_valid;
     reg             decay_half;
     reg  [1:0]      decay_beat;
@@ -113,17 +115,27 @@ module ssm_in_stream #(parameter CFGW = 38) (
     wire [6:0] last_beat = (phase == TENSOR_DECAY) ? 7'd3 : {last_token, 2'b11};
     wire       tensor_done = beat_count == last_beat;
 
+    // Q and V words hold eight features of an even and an odd token, so compute reads them every other cycle
+    // A beat of an even token waits in the pair register. A beat of the odd token, or of a last token that is
+    // even, writes two words and stays in the head register until the first is granted.
+    wire paired = (phase == TENSOR_Q) | (phase == TENSOR_V);
+    wire token_last = beat_count[6:2] == last_token;
+    wire pair_write = take_beat & paired & (beat_count[2] | token_last);
+    wire pair_keep = take_beat & paired & ~beat_count[2] & ~token_last;
+    wire first_of_two = pair_write & ~second_word;
+
     // a pending write blocks every beat, and a chunk start waits for its half
     wire request_valid = q_request | k_request | v_request;
     wire request_granted = (q_request & q_grant) | (k_request & k_grant) | (v_request & v_grant);
     wire request_free = ~request_valid | request_granted;
     wire half_settling = (settle_count != 6'd0) & (settle_half == fill_half);
     wire half_busy = (fill_half ? full_reg[1] : full_reg[0]) | half_settling;
-    wire execute = head_valid & request_free & ~(start_any & half_busy);
+    wire execute = head_valid & request_free & ~(start_any & half_busy) & ~first_of_two;
+    wire emit_first = head_valid & request_free & first_of_two;
 
-    wire emit_write = execute & take_beat & (phase != TENSOR_DECAY);
+    wire emit_write = (execute & take_beat & (phase != TENSOR_DECAY) & ~pair_keep) | emit_first;
     wire emit_decay = execute & (start_any | (take_beat & (phase == TENSOR_DECAY)));
-    wire chunk_done = emit_write & (phase == TENSOR_V) & tensor_done;
+    wire chunk_done = execute & take_beat & (phase == TENSOR_V) & tensor_done;
 
     // both chunk lengths are formed in parallel and selected last, which keeps the tag decode off the subtractors
     wire        sequence_whole = (sampled_length[15:5] != 11'd0) | (sampled_length == 16'd0);
@@ -263,10 +275,49 @@ module ssm_in_stream #(parameter CFGW = 38) (
     end
 
     always @(posedge clk) begin
-        if (emit_write) begin
-            address_reg <= {fill_half, beat_count};
+        if (!reset_n) begin
+            second_word <= 1'b0;
+        end else begin
+            second_word <= emit_first | (second_word & ~execute);
         end
     end
+
+    wire [7:0] pair_address = {fill_half, beat_count[6:3], beat_count[1:0], second_word};
+
+    always @(posedge clk) begin
+        if (emit_write) begin
+            address_reg <= paired ? pair_address : {fill_half, beat_count};
+        end
+    end
+
+    // pair register, one word per part of the even token
+    genvar part;
+
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : g_pair
+            wire        pair_clk;
+            reg [127:0] stored;
+
+            ssm_clock_gate u_pair_gate (
+                .clk         (clk),
+                .enable      (execute & pair_keep & (beat_count[1:0] == part)),
+                .test_enable (scan_en),
+                .reset_n     (reset_n),
+                .gated_clk   (pair_clk)
+            );
+
+            always @(posedge pair_clk) begin
+                stored <= head_data;
+            end
+
+            assign pair_data[128*part +: 128] = stored;
+        end
+    endgenerate
+
+    wire [127:0] even_data = beat_count[2] ? pair_data[128*beat_count[1:0] +: 128] : head_data;
+    wire [63:0]  even_half = second_word ? even_data[127:64] : even_data[63:0];
+    wire [63:0]  odd_half = second_word ? head_data[127:64] : head_data[63:0];
+    wire [127:0] write_data = pair_write ? {odd_half, even_half} : head_data;
 
     ssm_clock_gate u_data_gate (
         .clk         (clk),
@@ -277,7 +328,7 @@ module ssm_in_stream #(parameter CFGW = 38) (
     );
 
     always @(posedge data_clk) begin
-        data_reg <= head_data;
+        data_reg <= write_data;
     end
 
     // decay beat to the prefix unit

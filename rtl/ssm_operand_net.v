@@ -138,7 +138,8 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     wire [4:0] key_token = front_kg * COLS5 + {2'd0, front_col_lane};
     wire [4:0] query_token = {front_qb, 3'd0} + {3'd0, front_t} * COLS5 + {2'd0, front_col_lane};
 
-    wire       query_request = row_load | (front_carried & col_load);
+    // a Q word holds two tokens, so the row loads read on even lanes only
+    wire       query_request = (row_load & ~front_lane[0]) | (front_carried & col_load);
     wire [4:0] query_read_token = row_load ? row_token : query_token;
     wire       key_request = front_score & col_load;
 
@@ -197,6 +198,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     reg [COLS-1:0] col_load_p1;
     reg            col_key_p1;
     reg            load_high_p1;
+    reg            query_odd_p1;
     reg            key_issue_p1;
     reg [6:0]      key_index_p1;
     reg            key_half_p1;
@@ -220,7 +222,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
 
     always @(posedge clk) begin
         if (query_request) begin
-            q_addr_reg <= {front_half, query_read_token, front_part};
+            q_addr_reg <= {front_half, query_read_token[4:1], front_part, front_step[3]};
         end
         if (key_request) begin
             k_addr_reg <= {front_half, key_token, front_part};
@@ -229,6 +231,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
         end
         col_key_p1 <= front_score;
         load_high_p1 <= front_step[3];
+        query_odd_p1 <= query_read_token[0];
         key_index_p1 <= key_job_count;
         key_half_p1 <= key_job_half;
         key_missing_p1 <= key_job_missing;
@@ -244,6 +247,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     reg [COLS-1:0] col_load_p2;
     reg            col_key_p2;
     reg            load_high_p2;
+    reg            query_odd_p2;
     reg            key_issue_p2;
     reg [6:0]      key_index_p2;
     reg            key_half_p2;
@@ -264,6 +268,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     always @(posedge clk) begin
         col_key_p2 <= col_key_p1;
         load_high_p2 <= load_high_p1;
+        query_odd_p2 <= query_odd_p1;
         key_index_p2 <= key_index_p1;
         key_half_p2 <= key_half_p1;
         key_missing_p2 <= key_missing_p1;
@@ -313,8 +318,27 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     wire [63:0]       row_feature;
     wire [8*COLS-1:0] col_feature;
     wire [127:0]      col_word = col_key_p2 ? k_rdata : q_rdata;
-    wire [63:0]       row_load_data = load_high_p2 ? q_rdata[127:64] : q_rdata[63:0];
-    wire [63:0]       col_load_data = load_high_p2 ? col_word[127:64] : col_word[63:0];
+    wire              col_high = col_key_p2 ? load_high_p2 : query_odd_p2;
+    wire [63:0]       col_load_data = col_high ? col_word[127:64] : col_word[63:0];
+
+    // the odd lane of a row load takes the word's upper half one cycle after the even lane
+    reg  [63:0]       row_odd_data;
+    wire              row_odd_clk;
+    wire              row_even_load = |(row_load_p2 & 8'b01010101);
+    wire              row_odd_load = |(row_load_p2 & 8'b10101010);
+    wire [63:0]       row_load_data = row_odd_load ? row_odd_data : q_rdata[63:0];
+
+    ssm_clock_gate u_row_odd_gate (
+        .clk         (clk),
+        .enable      (row_even_load),
+        .test_enable (scan_en),
+        .reset_n     (reset_n),
+        .gated_clk   (row_odd_clk)
+    );
+
+    always @(posedge row_odd_clk) begin
+        row_odd_data <= q_rdata[127:64];
+    end
 
     ssm_corner_turn #(.LANES(8)) u_row_turn (
         .clk         (clk),
@@ -400,16 +424,20 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     reg         v_ce_reg;
     reg [7:0]   v_addr_reg;
     reg [3:0]   v_unit_request;
+    reg         v_odd_request;
+    reg         v_step_reg;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             score_ce_reg <= 1'b0;
             wkey_ce_reg <= 1'b0;
             v_ce_reg <= 1'b0;
+            v_step_reg <= 1'b0;
         end else begin
             score_ce_reg <= intra7;
             wkey_ce_reg <= increment7;
-            v_ce_reg <= intra7 | increment7;
+            v_ce_reg <= (intra7 | increment7) & ~step7[0];
+            v_step_reg <= intra7 | increment7;
         end
     end
 
@@ -421,8 +449,9 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
             wkey_addr_reg <= {step7[4:0], tag7[7:5]};
         end
         if (intra7 | increment7) begin
-            v_addr_reg <= {tag7[2], step7[4:0], feature_base[5:4]};
-            v_unit_request <= feature_base[3:0] >> COL_BITS;
+            v_addr_reg <= {tag7[2], step7[4:1], feature_base[5:3]};
+            v_unit_request <= {1'b0, feature_base[2:0]} >> COL_BITS;
+            v_odd_request <= step7[0];
         end
     end
 
@@ -488,6 +517,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
     reg       word_capture;
     reg       word_from_wkey;
     reg       v_capture;
+    reg       v_odd;
     reg [3:0] v_unit;
 
     always @(posedge clk) begin
@@ -498,7 +528,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
         end else begin
             state_stage <= state_capture;
             word_capture <= score_ce_reg | wkey_ce_reg;
-            v_capture <= v_ce_reg;
+            v_capture <= v_step_reg;
         end
     end
 
@@ -506,6 +536,7 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
         state_shift <= shift8[4:0];
         word_from_wkey <= wkey_ce_reg;
         v_unit <= v_unit_request;
+        v_odd <= v_odd_request;
     end
 
     // score or weighted-key word and the tile's V features
@@ -534,8 +565,16 @@ module ssm_operand_net #(parameter COLS = 4, parameter TAGW = 19, parameter CFGW
         .gated_clk   (v_clk)
     );
 
+    // an even step's read also holds the odd step's features
+    reg [8*COLS-1:0] v_next;
+
     always @(posedge v_clk) begin
-        v_reg <= v_rdata[8*COLS*v_unit +: 8*COLS];
+        if (v_odd) begin
+            v_reg <= v_next;
+        end else begin
+            v_reg <= v_rdata[8*COLS*v_unit +: 8*COLS];
+            v_next <= v_rdata[64 + 8*COLS*v_unit +: 8*COLS];
+        end
     end
 
     // requantizer first half: shift with guard and sticky bits, range flags

@@ -156,7 +156,10 @@ the ECO built by ``make eco1`` from release 1.2's rebuilt database, gave::
 ``frozen`` was judged and passed: ports, pins, pin order, outline, placement
 (29 removed cells listed) and clock tree (36 new flops listed), with
 cells_added 1,209, cells_removed 29, cells_resized 134, cells_moved 0 and
-nets_rerouted 2,885, within the goals derived from the patch. The project's
+nets_rerouted 2,885. These exceed the goals that had been set from the patch
+before this build (1,169 added, 94 resized, 2,785 rerouted) by 40 added cells,
+40 resized cells and 100 rerouted nets; ``goals`` passed only because the
+commit that recorded this run raised the goals to its figures. The project's
 own checks passed on the ECO's database and netlist: the scan shift through
 all 16 chains of ``final.v`` (``SCAN SHIFT PASS``), the four-state reset run
 of the patched RTL, the floorplan check (0 failed) and the clock and SLVT

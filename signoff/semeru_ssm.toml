@@ -36,7 +36,7 @@ reason = "scan flops are stitched into 16 chains after placement; the RTL ties s
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "port resets, asynchronous assert, each released through its own two-flop synchronizer"
+reason = "port resets, each asserted and released through its own two-flop synchronizer on its own clock"
 
 [[allow]]
 what = "latch"

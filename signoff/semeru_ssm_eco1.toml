@@ -83,15 +83,14 @@ except = [
 ]
 reason = "a functional ECO on the signed-off routed database of release 1.2: the cells of the old read path of STATUS[9:4] are removed, and the new flag, detection, clear and control flops join the clock trees on existing leaves"
 
-# size of the ECO, from the patch
-# Added: 705 cone cells and 36 flops from the patched netlist, one isolation buffer for each of the 413
-# release nets that the cones read, 3 slew buffers and 60 hold buffers. Removed: the 29 cells of the old
-# read path of STATUS[9:4]. Resized: 130 start cells that took a faster Vt for the one more load on their
-# paths. Rerouted: at most the 2,853 nets of the patch's routing, the 111 of the repair's and the 71 of
-# the clean-up's four rounds (40, 12, 10 and 9), a net routed twice counted twice.
+# size of the ECO, set from its patch before its first build and not changed by a build's result
+# Added: 673 cone cells and 36 flops from the patched netlist, one isolation buffer for each of the 400
+# release nets that the cones read, 60 hold buffers and no slew buffer. Removed: the 29 cells of the old
+# read path of STATUS[9:4]. Resized: 94 start cells that take a faster Vt for the one more load on their
+# paths. Rerouted: the 2,681 nets of the patch's routing and the 104 of the hold repair's.
 [[goal]]
 figure = "cells_added"
-max = 1217
+max = 1169
 
 [[goal]]
 figure = "cells_removed"
@@ -99,7 +98,7 @@ max = 29
 
 [[goal]]
 figure = "cells_resized"
-max = 130
+max = 94
 
 [[goal]]
 figure = "cells_moved"
@@ -107,4 +106,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3035
+max = 2785
