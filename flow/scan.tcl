@@ -13,13 +13,15 @@ set scan_enable [$block findNet scan_en]
 # The reset synchronizer flops stay plain flops, so that each stage feeds only the next and no chain
 # starts or ends on one.
 set swapped 0
+set synchronizers {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL)$} $master -> drive flavour]} {
     continue
   }
   set name [$inst getName]
-  if {[regexp {^u_(core|reg)_reset\.} $name]} {
+  if {[regexp {^u_(core|reg)_reset\.} $name] || $name in {reset_n_reg reg_reset_n_reg}} {
+    lappend synchronizers $name
     continue
   }
   set nets {}
@@ -38,6 +40,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops swapped in: $swapped"
+
+# synthesis names each second stage after the reset net that it drives
+if {[llength $synchronizers] != 4} {
+  error "expected the 4 reset synchronizer flops outside scan, found [llength $synchronizers]: $synchronizers"
+}
 
 set remaining {}
 foreach inst [$block getInsts] {
