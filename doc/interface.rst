@@ -192,8 +192,8 @@ Ports
      -
      - chain outputs, low in the RTL before scan insertion
 
-The module has one parameter, ``ARRAY_COLS`` (4 by default, 2 or 4), which sets
-the array width and is readable in ``CONFIG``.
+The module has one parameter, ``ARRAY_COLS`` (2 by default and as delivered,
+or 4), which sets the array width and is readable in ``CONFIG``.
 
 
 Input stream

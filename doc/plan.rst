@@ -323,8 +323,9 @@ Units
    * - ``ssm_reset_sync``
      - two-flop reset synchronizer, asynchronous assert and synchronous release
 
-``ARRAY_COLS`` (written C below) is 4 as planned, and the RTL supports 2 and 4.
-A block of 8 outputs is covered by 8 / C tiles.
+``ARRAY_COLS`` is written C below. It is 2 in the delivered block (see Frozen
+outline), and the RTL supports 2 and 4. A block of 8 outputs is covered by
+8 / C tiles.
 
 
 Array and operand network
