@@ -22,10 +22,12 @@ the RTL was written. Bench runs are named by their ``+test`` argument.
        single port gives one access per two core cycles, so a chunk takes 20,224
        cycles against 12,800.
      - serious
-     - The macros and all logic but ``ssm_regs`` run on ``clk``, and the macro
-       clock pins hang on the core clock's flop tree.
-     - ``+test=workload`` (chunk time), clock report of the balanced clock tree
-       run (SRAM clock pins on the core clock's tree)
+     - The macros and all logic but ``ssm_regs`` run on ``clk``. Each macro
+       clock pin is driven from the root buffer of ``clk`` through a buffer
+       chain of its own.
+     - ``+test=workload`` (chunk time), SRAM clock arrivals in the clock tree
+       report of every flow run (*Clock tree rebuilt from the data flow* in the
+       run records)
    * - R2
      - Carried block (0, 0) ran ahead of the scores and intra block (0, 0)
        right after them. The intra tile read key 4's score word about 4 cycles

@@ -700,13 +700,21 @@ The clock tree of ``reg_clk`` is balanced to the insertion delay of ``clk`` at
 the registers that exchange data between the domains, at SS and at FF. Its
 delay chain is built of the tree's own buffer (``BUFx12f``), whose delay falls
 from SS to FF in about the same ratio as that of ``clk``'s tree (0.61 against
-0.62), so that the balance holds at both corners. The macros' clock pins
-are on the core clock's tree, on the branch that also feeds the clock gates,
-and not on a tree of their own. Hung on the nearest leaf of the ungated flops
-instead, the north-row SRAMs would get about 100 um of leaf wire. Delay buffers
-go in ahead of every leaf driver whose registers arrive more than 8 ps before a
-high quantile of the leaf groups, and one more ahead of a group that captures
-the worst setup paths when the paths that it launches can spare it.
+0.62), so that the balance holds at both corners.
+
+The macros' clock pins are disconnected before the tree of ``clk`` is built,
+because the tree builder would put them on its macro tree with the clock gates,
+where their arrivals spread over 100 ps. Once the tree stands, each macro's
+clock pin is driven by a buffer of its own at the pin, fed by a chain of
+buffers laid along an L from the root buffer of ``clk``. The pins are not hung
+on nets of the tree, since the added load would slow every register beneath
+them, and one wire from the root to the far macros would take hundreds of
+picoseconds. Delay buffers go in ahead of every leaf driver whose registers
+arrive more than 8 ps before the 90th percentile of the leaf groups' mean
+arrivals. The macros' chains are balanced to arrive 10 ps before that target,
+which eases the hold of the macros' inputs. One more delay buffer goes ahead of
+a group that captures the worst setup paths when the paths that it launches can
+spare it.
 
 
 Timing targets
