@@ -497,11 +497,15 @@ The fields are:
 Register port behaviour
 -----------------------
 
-The slave accepts a write when ``AWVALID`` and ``WVALID`` are both high and no
-write response is pending, raising ``AWREADY`` and ``WREADY`` together. It
-accepts a read when ``ARVALID`` is high and no read response is pending. One
-write and one read may be outstanding at a time. A register holds a written
-value from the ``reg_clk`` edge at which the write is accepted.
+A write request is ``AWVALID`` and ``WVALID`` both high, and a read request is
+``ARVALID`` high. A request is seen at a ``reg_clk`` edge only if no response of
+its kind was pending before that edge. Its ready rises at that edge
+(``AWREADY`` and ``WREADY`` together for a write), and the request is accepted
+at the next edge, at which the ready falls again. ``BVALID`` and ``RVALID`` rise
+at the edge at which the request is accepted. A request that waits behind a
+response is therefore accepted at the second edge after that response's
+handshake. One write and one read may be outstanding at a time. A register
+holds a written value from the ``reg_clk`` edge at which the write is accepted.
 
 Addresses are decoded on bits [7:2], and bits [1:0] are ignored. A read of an
 address above 0x2C returns 0 with SLVERR. A write to such an address is ignored
@@ -511,7 +515,7 @@ lane strobe is low is left unchanged, and a W1C or ``CLEAR_STATS`` bit takes
 effect only with its lane strobe high.
 
 The core domain's values are read directly, and a read returns the value held
-before the edge at which it is sampled. ``TAG_ERROR``, ``DISCARD``, the
+before the ``reg_clk`` edge at which the read is accepted. ``TAG_ERROR``, ``DISCARD``, the
 saturation flags and ``CLEAR_STATS`` reach the core as levels held for the
 ``reg_clk`` cycle after the accepted write, which is two ``clk`` cycles.
 
