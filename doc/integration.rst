@@ -253,7 +253,8 @@ Clocks
      - 943 ps (1.06 GHz)
      - 5 ns (200 MHz)
    * - ``reg_clk``
-     - 1,886 ps, rising edges on every other rising edge of ``clk``
+     - 1,886 ps, 50% duty cycle, rising edges on every other rising edge of
+       ``clk``
      - 5 ns, in phase with ``clk``
 
 ``reg_clk`` must be divided synchronously from the source of ``clk`` outside the

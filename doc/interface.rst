@@ -39,8 +39,8 @@ Ports
      - in
      - 1
      -
-     - register clock, 1,886 ps, rising edges on every other rising edge of
-       ``clk``
+     - register clock, 1,886 ps, 50% duty cycle, rising edges on every other
+       rising edge of ``clk``
    * - ``reg_rst_n``
      - in
      - 1
