@@ -619,10 +619,17 @@ Cycle budget
      - 25,600
 
 The bound of 12,800 cycles a chunk applies at four columns and scales inversely
-with the column count. The margin of 2,048 cycles at four columns (4,096 at two) absorbs the holds
-and the final drain. The
-input needs 388 beats for a full chunk, and the output sends 256, both far
-below the chunk time, so the streams limit throughput only when they stall.
+with the column count. The margin of 2,048 cycles at four columns (4,096 at
+two) absorbs the holds and the final drain.
+
+The output sends 256 beats for a full chunk, in bursts of up to eight as blocks
+finish, and its FIFO holds 16. A consumer that takes one beat every 16 cycles at
+four columns, or every 32 at two, keeps the chunk period. A slower consumer
+holds compute at block boundaries and lowers the chunk rate, even when it takes
+each chunk's beats within a period. At four columns, one beat every 18 cycles
+already puts chunks 10,764 cycles apart instead of 10,752.
+
+The input needs 388 beats for a full chunk, far below the chunk time.
 
 The sustained-workload bench run (``+test=workload``) measures the worst chunk
 time at the ports and the worst handoff, and reports them with the column count
