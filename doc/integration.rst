@@ -312,12 +312,14 @@ Resets
 ======
 
 ``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Each is
-active low, asserts asynchronously at its pin and is released inside the block
-by a two-flop synchronizer on the second rising edge of its own clock. The
-registers behind it reset synchronously, so the domain's clock must run while
-the reset is asserted, and the reset must stay asserted for at least four
-rising edges of that clock. While a domain is in reset, every valid and ready
-output of its ports is low, so no transfer completes.
+active low and passes through a two-flop synchronizer on its own clock. The
+domain enters reset at the second rising edge of that clock after the pin falls
+and leaves it at the second rising edge after the pin rises. Its registers take
+their reset values synchronously at the third edge, so the domain's clock must
+run while the reset is asserted, and the reset must stay asserted for at least
+three cycles of that clock. While a domain is in reset, every valid and ready
+output of its ports is low, so no transfer completes after the edge at which
+the domain enters reset.
 
 .. list-table::
    :header-rows: 1

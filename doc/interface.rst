@@ -523,10 +523,15 @@ saturation flags and ``CLEAR_STATS`` reach the core as levels held for the
 Resets
 ======
 
-Each reset asserts asynchronously at its port and releases inside the block on
-the second rising edge of its own clock after the port is deasserted. While a
-domain is in reset, every valid and ready output of its ports is low, so no
-transfer completes. A valid held by the block before the reset is withdrawn.
+Each reset is asynchronous at its port and passes through two flops on its own
+domain's clock. A domain enters reset at the second rising edge of its clock
+after its reset port falls. Every valid and ready output of its ports falls just
+after that edge and stays low while the domain is in reset, so a transfer can
+still complete at that edge and none completes after it. A valid held by the
+block before the reset is withdrawn. Every register of the domain takes its
+reset value at the third rising edge. The domain leaves reset at the second
+rising edge after the port rises. The clock must run while the reset is held,
+and the port must be held low for at least three cycles of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -539,14 +544,17 @@ transfer completes. A valid held by the block before the reset is withdrawn.
        FIFO is emptied, ``STATUS`` with its saturation flags and the statistics
        are cleared, and the input
        enters SYNC. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
-       registers keep their values and stay accessible, and reads of core
-       values return their reset values. An output sequence cut by the reset
-       never gets ``m_axis_tlast``.
+       registers keep their values and stay accessible. A read of a core
+       value accepted at a ``reg_clk`` edge after the third rising edge of
+       ``clk`` after ``rst_n`` falls returns its reset value for as long as the
+       core is in reset. An output sequence cut by the reset never gets
+       ``m_axis_tlast``.
    * - ``reg_rst_n`` alone
      - ``SEQ_LEN`` and the shifts return to their reset values, and the
-       register port's readies and valids are low. An outstanding transaction
-       receives no response, and a write accepted before the reset is overwritten
-       by the reset value. The core keeps running with the values already copied
+       register port's readies and valids are low. A transaction whose
+       response has not been taken when the domain enters reset receives none,
+       and a write accepted before the reset is overwritten by the reset
+       value. The core keeps running with the values already copied
        into its halves, and the reset values take effect from the next accepted
        sequence start. ``STATUS``, its saturation flags included, and the
        statistics are not affected.
@@ -562,10 +570,9 @@ from stalling the NPU.
 A transfer offered in the first cycle after a reset ends completes by the normal
 handshake once the block raises its ready. ``s_axis_tready`` rises at the second
 rising edge of ``clk`` after ``rst_n`` is deasserted, so a beat already offered
-then is accepted at the third. The register port raises a ready one ``reg_clk``
-cycle after it sees the request, so a request already offered when
-``reg_rst_n`` is deasserted is accepted at the fourth rising edge of
-``reg_clk`` after the deassertion.
+then is accepted at the third. A register request already offered when
+``reg_rst_n`` is deasserted is seen at the third rising edge of ``reg_clk``
+after the deassertion and accepted at the fourth.
 
 
 Requests that meet
@@ -609,8 +616,10 @@ Requests that meet
    * - register reset and a later sequence start
      - The sequence takes the reset values unless new values are written first.
    * - register reset while a clear level is held
-     - The order is free. The clear, of a saturation flag too, may or may not
-       take effect.
+     - The clear, of a saturation flag too, acts in both ``clk`` cycles as
+       without the reset. A write is accepted no later than the edge at which
+       the register domain enters reset, so its level has ended by the edge at
+       which the domain's registers take their reset values.
    * - core reset and ``CLEAR_STATS``
      - The statistics are cleared either way.
    * - input stream write and compute read on a Q, K or V macro

@@ -321,7 +321,7 @@ Units
    * - ``ssm_clock_gate``
      - wrapper around the kit's ``ICGx1_ASAP7_75t_L``
    * - ``ssm_reset_sync``
-     - two-flop reset synchronizer, asynchronous assert and synchronous release
+     - two-flop reset synchronizer, asserted and released on the domain's clock
 
 ``ARRAY_COLS`` is written C below. It is 2 in the delivered block (see Frozen
 outline), and the RTL supports 2 and 4. A block of 8 outputs is covered by
@@ -685,10 +685,14 @@ as levels held for one ``reg_clk`` cycle, two ``clk`` cycles.
 
 Each reset (``rst_n`` for the core, ``reg_rst_n`` for the registers, both
 active low) is asynchronous at its port and enters its own domain through
-``ssm_reset_sync``, two flops that assert at once and release on the second
-rising edge of the domain's clock. Every other register resets synchronously
-from the synchronized reset of its domain. Datapath and buffer registers carry
-no reset.
+``ssm_reset_sync``, two flops on the domain's clock with no asynchronous clear.
+The first flop samples the port and the second takes the first, so the
+synchronized reset falls just after the second rising edge after the port falls
+and rises just after the second rising edge after the port rises. The valid and
+ready outputs that it gates therefore change only at clock edges. Every other
+register resets synchronously from the synchronized reset of its domain, at the
+third edge, so the clock must run while the reset is held. Datapath and buffer
+registers carry no reset.
 
 Clock gates are ``ssm_clock_gate`` instances around the kit's
 ``ICGx1_ASAP7_75t_L`` and serve groups of 32 or more flops that share one load
