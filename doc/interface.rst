@@ -264,15 +264,36 @@ Decay values of tokens at or beyond n are ignored, even when they are not zero.
 
 The block fills its two buffer halves alternately, and a half is filled only
 when it is free. A half becomes free once the last tile of the chunk in it has
-entered the array. ``s_axis_tready`` is low while no half is free for the
-arriving chunk, while a buffer write waits for its macro port (compute reads
-take priority), and while the core is in reset.
+entered the array. It becomes full, and its chunk is buffered, when the chunk's
+last V word has been written. That happens at the latest at the ninth rising
+edge of ``clk`` after the acceptance of the chunk's last beat.
+
+The input holds up to two beats in its head and skid registers, and
+``s_axis_tready`` is low once both are taken. It is also low while the core is
+in reset, and high otherwise. The input processes the beats in the order of
+their acceptance, each at the first ``clk`` edge after its acceptance unless it
+waits. A beat waits in the head register, and the next beat in the skid
+register, while:
+
+- it starts a chunk and the half for that chunk is not free,
+- it starts a chunk in a half whose previous chunk was dropped after its fourth
+  decay beat, for up to 40 cycles after that beat while the half's prefix bank
+  settles,
+- a buffer write of the beat before it waits for its macro port, which compute
+  reads take first.
+
+A Q or V beat of an odd token, or of a chunk's last token when that token is
+even, writes two buffer words and is processed in two cycles. Every other beat
+is processed in one. A buffer write waits at most [N] cycles for its macro
+port. While a chunk start waits for its half, for example while the older chunk
+in that half runs its increments, the chunk start and the beat after it are
+accepted before ``s_axis_tready`` falls, and no beat is lost.
 
 When the sequence-start beat is accepted, the chunk's half takes a copy of
 ``SEQ_LEN`` and the five shifts as the registers hold them in that ``clk``
-cycle. Every later chunk of the sequence copies the values of the preceding
-chunk's half. A head therefore keeps the values that were in the registers when
-its first beat was accepted.
+cycle, even when the beat then waits in the input. Every later chunk of the
+sequence copies the values of the preceding chunk's half. A head therefore
+keeps the values that were in the registers when its first beat was accepted.
 
 
 Tag checks and resynchronization
@@ -290,9 +311,14 @@ If it was not expected it also sets ``TAG_ERROR`` and drops the partly received
 chunk.
 
 In SYNC, which is also the state after a core reset, every beat is accepted and
-discarded and sets ``STATUS.DISCARD``, until a beat with sequence start 1, chunk
-start 1 and tensor 0 arrives. That beat starts a new sequence and returns the
-input to RECEIVE.
+discarded and sets ``STATUS.DISCARD``, also while no half is free, until a beat
+with sequence start 1, chunk start 1 and tensor 0 arrives. That beat starts a
+new sequence and returns the input to RECEIVE. Like any chunk start, it waits in
+the input until its half is free.
+
+A beat sets ``TAG_ERROR`` or ``DISCARD`` at the ``clk`` edge at which the input
+processes it. That is the first edge after its acceptance, unless the beat
+waits in the head or skid register (see Input stream).
 
 Chunks that were completely buffered before an error are computed and their
 output is sent as normal. A sequence abandoned in this way never gets
@@ -623,9 +649,9 @@ Requests that meet
    * - core reset and ``CLEAR_STATS``
      - The statistics are cleared either way.
    * - input stream write and compute read on a Q, K or V macro
-     - The compute read goes first and the input waits, with
-       ``s_axis_tready`` low if its skid buffer is full. They never address one
-       word, because they use different halves.
+     - The compute read goes first and the write waits, as given in Input
+       stream. They never address one word, because they use different
+       halves.
    * - input fill and the compute of a half
      - A half is filled only after its chunk's last tile has entered the array.
    * - combine and operand network on a score, weighted-key or state macro
