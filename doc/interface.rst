@@ -460,8 +460,10 @@ The fields are:
 - ``CLEAR_STATS``: writing 1 clears ``CHUNK_CYCLES``, ``HANDOFF_CYCLES``,
   ``CHUNKS`` and ``HANDOFF_VALID``. Writing 0 has no effect, and ``CONTROL``
   reads 0.
-- ``BUSY``: a buffer half holds a complete chunk, a tile is in flight, or the
-  output FIFO is not empty.
+- ``BUSY``: a buffer half holds a complete chunk, a tile or the state
+  write-back of an increment tile is in flight, or the output FIFO is not
+  empty. It is set at the latest at the tenth rising edge of ``clk`` after the
+  acceptance of a chunk's last beat.
 - ``TAG_ERROR``, ``DISCARD``: set by the input as described in Tag checks and
   resynchronization, and cleared by writing 1.
 - ``HANDOFF_VALID``: at least one handoff has been counted since the core reset
@@ -478,8 +480,9 @@ The fields are:
   leaving it.
 - ``HANDOFF_CYCLES``: the largest handoff, as defined in *Semeru-SSM
   specification*, section Handoff. The specification's limit is 11. A chunk
-  that is buffered when the previous chunk's last tile is issued follows that
-  tile back to back, so every counted handoff has the same value. A longer
+  that is buffered (see Input stream) when the previous chunk's last increment
+  tile is issued follows that tile back to back, so every counted handoff is
+  -9 cycles at either array width. A longer
   handoff, in which the chunk waited for input, is never counted. With the
   output stream never stalled, the interval between the last output beats of
   two consecutive 32-token chunks of a sequence is the first chunk's time plus
