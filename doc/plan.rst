@@ -293,8 +293,8 @@ Units
      - Contents
    * - ``ssm_in_stream``
      - beat decode and tag checks, writes of Q, K and V into the free half of
-       their buffers, decays to the prefix unit, the chunk configuration of
-       each half
+       their buffers, the pair register that holds an even token of Q or V,
+       decays to the prefix unit, the chunk configuration of each half
    * - ``ssm_prefix``
      - decay accumulation into two banks of 32 prefix values (one per half),
        ``ARRAY_COLS`` + 1 power lanes
@@ -380,12 +380,18 @@ diagonal are zero. The intra term stops at the block's last query for the same
 reason. Tiles that straddle the diagonal are computed in full and the combine
 masks their upper entries to zero.
 
-Q, K and V are stored as they arrive, one token a word, while the score and
-carried tiles need one feature of several tokens a cycle. The corner-turn
-buffers make this transposition in registers. The row-edge buffer loads eight
-16-byte words and the column-edge buffer C words, and each shifts out one
-feature a cycle. Both are double-buffered so that loads hide behind compute.
-The mismatch between narrow storage and wider compute formats, and between
+K is stored as it arrives, 16 features of one token a word. Q and V are stored
+with 8 features of two tokens a word, an even token and the odd token after it
+(see Memories), so that one read serves two tokens. The score and carried tiles
+need one feature of several tokens a cycle, and the corner-turn buffers make
+this transposition in registers. In each segment of eight steps the row-edge
+buffer loads 8 features of eight queries from four Q words, read on every other
+cycle, and the column-edge buffer loads C words in the segment's last C
+cycles. These are K words for the scores, and one Q word for each query of the
+carried term. Each buffer shifts out one feature a cycle, and both are
+double-buffered so that loads hide behind compute. The intra and increment
+tiles read V on even steps only, because one word holds the features of the
+even step's token and of the odd step's. The mismatch between narrow storage and wider compute formats, and between
 stored and needed operand order, is discussed by Slingerland and Smith,
 *Measuring the Performance of Multimedia Instruction Sets*, sections 7.1 and
 7.2. Krishnan et al., *Design of a 2D DCT/IDCT Application Specific VLIW
@@ -404,7 +410,7 @@ intra term into it before the output shift.
 
 The weighted-key job of a chunk starts when the operand network begins the
 chunk's first tile. It reads the half's 128 K words in K-port cycles that tiles
-do not use, and the combine forms two Kw words from each, 256 in all, with
+do not use, with at least three free cycles after each read, and the combine forms two Kw words from each, 256 in all, with
 D(b(31) - b(j)) from power lane C.
 
 
@@ -451,10 +457,14 @@ grant.
      - Contents
      - Address
      - Word
-   * - ``u_q_buf``, ``u_k_buf``, ``u_v_buf``
-     - Q, K, V of two chunks
+   * - ``u_q_buf``, ``u_v_buf``
+     - Q, V of two chunks
+     - half x 128 + m x 8 + g, with m = token >> 1 and g = feature >> 3
+     - byte n = x[2m][8g + n] and byte 8 + n = x[2m + 1][8g + n], n = 0 to 7
+   * - ``u_k_buf``
+     - K of two chunks
      - half x 128 + token x 4 + part
-     - byte n = x[token][16·part + n]
+     - byte n = k[token][16·part + n]
    * - ``u_score_buf``
      - S of one chunk, transposed
      - qb x 32 + j (128 of 256 words)
@@ -498,6 +508,16 @@ The port owners are:
    * - score, weighted key, state
      - combine, writes and the state's read-modify-write reads
      - operand network, reads
+
+The input keeps the four beats of an even token of Q or V in its pair register
+and writes no word for them. Each beat of the odd token then writes two words,
+one for each feature group of the beat. So does each beat of a chunk's last
+token when that token is even, and the odd halves of those words are never
+read, because missing tokens are masked. Compute reads V on even steps only, Q
+on every other cycle of a score tile and in the last C cycles of each segment
+of a carried tile, and K in the last C cycles of each segment of a score tile
+and for the weighted-key job. The input's writes take the cycles left free. A
+half is full when its chunk's last V word has been written.
 
 A request is taken by the macro at the end of the cycle in which it is
 presented, and the read data is valid in the next cycle only, where it must be
