@@ -649,7 +649,12 @@ holds compute at block boundaries and lowers the chunk rate, even when it takes
 each chunk's beats within a period. At four columns, one beat every 18 cycles
 already puts chunks 10,764 cycles apart instead of 10,752.
 
-The input needs 388 beats for a full chunk, far below the chunk time.
+The input processes a Q or V beat of an odd token in two cycles and every
+other beat in one, so a full chunk of 388 beats takes about 516 cycles at full
+rate (4 for the decays, 192 for Q, 128 for K and 192 for V), and somewhat more
+while compute reads take the macro ports first. An input that delivers each
+chunk within a period therefore keeps the period, one chunk every 10,752 cycles
+at four columns and every 21,504 at two.
 
 The sustained-workload bench run (``+test=workload``) measures the worst chunk
 time at the ports and the worst handoff, and reports them with the column count
@@ -670,9 +675,10 @@ chunk to the first use of that state in the next.
   edge carries the first requantized state word.
 
 The handoff is cycle(B) - cycle(A), signed. It is counted only when both chunks
-belong to one sequence and chunk c + 1's half was full when chunk c's last tile
-was issued, so waiting for input is never counted. The specification's limit is
-11 cycles.
+belong to one sequence and chunk c + 1 was buffered, its half full with its last
+V word written, when chunk c's last increment tile was issued. Such a chunk
+follows that tile back to back, so waiting for input is never counted. The
+specification's limit is 11 cycles.
 
 With back-to-back tiles the last increment tile's last operand enters in cycle
 t, its row 0 drains in cycle t + 10 and the next chunk's first operand enters in
