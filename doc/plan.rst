@@ -577,7 +577,8 @@ The sequencer does not issue a tile until its hold is released:
    * - Tile
      - Released when
    * - first tile of a chunk
-     - the chunk's half is full
+     - the chunk's half has been full for 16 cycles, so that the prefix bank of
+       a short chunk has finished summing
    * - intra (qb, every fb)
      - every score tile of query block qb of this chunk has been written to the
        score buffer
