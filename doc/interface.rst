@@ -279,12 +279,12 @@ register, while:
 - it starts a chunk in a half whose previous chunk was dropped after its fourth
   decay beat, for up to 40 cycles after that beat while the half's prefix bank
   settles,
-- a buffer write of the beat before it waits for its macro port, which compute
-  reads take first.
+- a buffer write waits for its macro port, which compute reads take first.
 
 A Q or V beat of an odd token, or of a chunk's last token when that token is
-even, writes two buffer words and is processed in two cycles. Every other beat
-is processed in one. A buffer write waits at most [N] cycles for its macro
+even, writes two buffer words and stays in the head register until the first of
+them has been written, so it is processed in two cycles. Every other beat is
+processed in one. A buffer write waits at most [N] cycles for its macro
 port. While a chunk start waits for its half, for example while the older chunk
 in that half runs its increments, the chunk start and the beat after it are
 accepted before ``s_axis_tready`` falls, and no beat is lost.
