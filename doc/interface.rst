@@ -544,9 +544,10 @@ lane strobe is low is left unchanged, and a W1C or ``CLEAR_STATS`` bit takes
 effect only with its lane strobe high.
 
 The core domain's values are read directly, and a read returns the value held
-before the ``reg_clk`` edge at which the read is accepted. ``TAG_ERROR``, ``DISCARD``, the
-saturation flags and ``CLEAR_STATS`` reach the core as levels held for the
-``reg_clk`` cycle after the accepted write, which is two ``clk`` cycles.
+before the ``reg_clk`` edge at which the read is accepted. ``TAG_ERROR``,
+``DISCARD``, the saturation flags and ``CLEAR_STATS`` reach the core as levels
+held for the ``reg_clk`` cycle after the accepted write, which is two ``clk``
+cycles.
 
 
 Resets

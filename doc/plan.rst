@@ -386,15 +386,15 @@ with 8 features of two tokens a word, an even token and the odd token after it
 need one feature of several tokens a cycle, and the corner-turn buffers make
 this transposition in registers. In each segment of eight steps the row-edge
 buffer loads 8 features of eight queries from four Q words, read on every other
-cycle, and the column-edge buffer loads C words in the segment's last C
-cycles. These are K words for the scores, and one Q word for each query of the
-carried term. Each buffer shifts out one feature a cycle, and both are
-double-buffered so that loads hide behind compute. The intra and increment
-tiles read V on even steps only, because one word holds the features of the
-even step's token and of the odd step's. The mismatch between narrow storage and wider compute formats, and between
-stored and needed operand order, is discussed by Slingerland and Smith,
-*Measuring the Performance of Multimedia Instruction Sets*, sections 7.1 and
-7.2. Krishnan et al., *Design of a 2D DCT/IDCT Application Specific VLIW
+cycle, and the column-edge buffer loads C words in the segment's last C cycles.
+These are K words for the scores, and one Q word for each query of the carried
+term. Each buffer shifts out one feature a cycle, and both are double-buffered
+so that loads hide behind compute. The intra and increment tiles read V on even
+steps only, because one word holds the features of the even step's token and of
+the odd step's. The mismatch between narrow storage and wider compute formats,
+and between stored and needed operand order, is discussed by Slingerland and
+Smith, *Measuring the Performance of Multimedia Instruction Sets*, sections 7.1
+and 7.2. Krishnan et al., *Design of a 2D DCT/IDCT Application Specific VLIW
 Processor Supporting Scaled and Sub-sampled Blocks*, section 3.2, keep their
 intermediate values in registers and so avoid a transposition memory, as the
 corner-turn buffers do here.
@@ -410,8 +410,9 @@ intra term into it before the output shift.
 
 The weighted-key job of a chunk starts when the operand network begins the
 chunk's first tile. It reads the half's 128 K words in K-port cycles that tiles
-do not use, with at least three free cycles after each read, and the combine forms two Kw words from each, 256 in all, with
-D(b(31) - b(j)) from power lane C.
+do not use, with at least three free cycles after each read, and the combine
+forms two Kw words from each, 256 in all, with D(b(31) - b(j)) from power lane
+C.
 
 
 Prefix unit
