@@ -39,8 +39,8 @@ Ports
      - in
      - 1
      -
-     - register clock, 1,886 ps, rising edges on every other rising edge of
-       ``clk``
+     - register clock, 1,886 ps, 50% duty cycle, rising edges on every other
+       rising edge of ``clk``
    * - ``reg_rst_n``
      - in
      - 1
@@ -192,8 +192,8 @@ Ports
      -
      - chain outputs, low in the RTL before scan insertion
 
-The module has one parameter, ``ARRAY_COLS`` (4 by default, 2 or 4), which sets
-the array width and is readable in ``CONFIG``.
+The module has one parameter, ``ARRAY_COLS`` (2 by default and as delivered,
+or 4), which sets the array width and is readable in ``CONFIG``.
 
 
 Input stream
@@ -264,15 +264,36 @@ Decay values of tokens at or beyond n are ignored, even when they are not zero.
 
 The block fills its two buffer halves alternately, and a half is filled only
 when it is free. A half becomes free once the last tile of the chunk in it has
-entered the array. ``s_axis_tready`` is low while no half is free for the
-arriving chunk, while a buffer write waits for its macro port (compute reads
-take priority), and while the core is in reset.
+entered the array. It becomes full, and its chunk is buffered, when the chunk's
+last V word has been written. That happens at the latest at the ninth rising
+edge of ``clk`` after the acceptance of the chunk's last beat.
+
+The input holds up to two beats in its head and skid registers, and
+``s_axis_tready`` is low once both are taken. It is also low while the core is
+in reset, and high otherwise. The input processes the beats in the order of
+their acceptance, each at the first ``clk`` edge after its acceptance unless it
+waits. A beat waits in the head register, and the next beat in the skid
+register, while:
+
+- it starts a chunk and the half for that chunk is not free,
+- it starts a chunk in a half whose previous chunk was dropped after its fourth
+  decay beat, for up to 40 cycles after that beat while the half's prefix bank
+  settles,
+- a buffer write waits for its macro port, which compute reads take first.
+
+A Q or V beat of an odd token, or of a chunk's last token when that token is
+even, writes two buffer words and stays in the head register until the first of
+them has been written, so it is processed in two cycles. Every other beat is
+processed in one. A buffer write waits at most [N] cycles for its macro
+port. While a chunk start waits for its half, for example while the older chunk
+in that half runs its increments, the chunk start and the beat after it are
+accepted before ``s_axis_tready`` falls, and no beat is lost.
 
 When the sequence-start beat is accepted, the chunk's half takes a copy of
 ``SEQ_LEN`` and the five shifts as the registers hold them in that ``clk``
-cycle. Every later chunk of the sequence copies the values of the preceding
-chunk's half. A head therefore keeps the values that were in the registers when
-its first beat was accepted.
+cycle, even when the beat then waits in the input. Every later chunk of the
+sequence copies the values of the preceding chunk's half. A head therefore
+keeps the values that were in the registers when its first beat was accepted.
 
 
 Tag checks and resynchronization
@@ -290,9 +311,14 @@ If it was not expected it also sets ``TAG_ERROR`` and drops the partly received
 chunk.
 
 In SYNC, which is also the state after a core reset, every beat is accepted and
-discarded and sets ``STATUS.DISCARD``, until a beat with sequence start 1, chunk
-start 1 and tensor 0 arrives. That beat starts a new sequence and returns the
-input to RECEIVE.
+discarded and sets ``STATUS.DISCARD``, also while no half is free, until a beat
+with sequence start 1, chunk start 1 and tensor 0 arrives. That beat starts a
+new sequence and returns the input to RECEIVE. Like any chunk start, it waits in
+the input until its half is free.
+
+A beat sets ``TAG_ERROR`` or ``DISCARD`` at the ``clk`` edge at which the input
+processes it. That is the first edge after its acceptance, unless the beat
+waits in the head or skid register (see Input stream).
 
 Chunks that were completely buffered before an error are computed and their
 output is sent as normal. A sequence abandoned in this way never gets
@@ -434,8 +460,10 @@ The fields are:
 - ``CLEAR_STATS``: writing 1 clears ``CHUNK_CYCLES``, ``HANDOFF_CYCLES``,
   ``CHUNKS`` and ``HANDOFF_VALID``. Writing 0 has no effect, and ``CONTROL``
   reads 0.
-- ``BUSY``: a buffer half holds a complete chunk, a tile is in flight, or the
-  output FIFO is not empty.
+- ``BUSY``: a buffer half holds a complete chunk, a tile or the state
+  write-back of an increment tile is in flight, or the output FIFO is not
+  empty. It is set at the latest at the tenth rising edge of ``clk`` after the
+  acceptance of a chunk's last beat.
 - ``TAG_ERROR``, ``DISCARD``: set by the input as described in Tag checks and
   resynchronization, and cleared by writing 1.
 - ``HANDOFF_VALID``: at least one handoff has been counted since the core reset
@@ -452,8 +480,9 @@ The fields are:
   leaving it.
 - ``HANDOFF_CYCLES``: the largest handoff, as defined in *Semeru-SSM
   specification*, section Handoff. The specification's limit is 11. A chunk
-  that is buffered when the previous chunk's last tile is issued follows that
-  tile back to back, so every counted handoff has the same value. A longer
+  that is buffered (see Input stream) when the previous chunk's last increment
+  tile is issued follows that tile back to back, so every counted handoff is
+  -9 cycles at either array width. A longer
   handoff, in which the chunk waited for input, is never counted. With the
   output stream never stalled, the interval between the last output beats of
   two consecutive 32-token chunks of a sequence is the first chunk's time plus
@@ -497,11 +526,15 @@ The fields are:
 Register port behaviour
 -----------------------
 
-The slave accepts a write when ``AWVALID`` and ``WVALID`` are both high and no
-write response is pending, raising ``AWREADY`` and ``WREADY`` together. It
-accepts a read when ``ARVALID`` is high and no read response is pending. One
-write and one read may be outstanding at a time. A register holds a written
-value from the ``reg_clk`` edge at which the write is accepted.
+A write request is ``AWVALID`` and ``WVALID`` both high, and a read request is
+``ARVALID`` high. A request is seen at a ``reg_clk`` edge only if no response of
+its kind was pending before that edge. Its ready rises at that edge
+(``AWREADY`` and ``WREADY`` together for a write), and the request is accepted
+at the next edge, at which the ready falls again. ``BVALID`` and ``RVALID`` rise
+at the edge at which the request is accepted. A request that waits behind a
+response is therefore accepted at the second edge after that response's
+handshake. One write and one read may be outstanding at a time. A register
+holds a written value from the ``reg_clk`` edge at which the write is accepted.
 
 Addresses are decoded on bits [7:2], and bits [1:0] are ignored. A read of an
 address above 0x2C returns 0 with SLVERR. A write to such an address is ignored
@@ -511,18 +544,24 @@ lane strobe is low is left unchanged, and a W1C or ``CLEAR_STATS`` bit takes
 effect only with its lane strobe high.
 
 The core domain's values are read directly, and a read returns the value held
-before the edge at which it is sampled. ``TAG_ERROR``, ``DISCARD``, the
-saturation flags and ``CLEAR_STATS`` reach the core as levels held for the
-``reg_clk`` cycle after the accepted write, which is two ``clk`` cycles.
+before the ``reg_clk`` edge at which the read is accepted. ``TAG_ERROR``,
+``DISCARD``, the saturation flags and ``CLEAR_STATS`` reach the core as levels
+held for the ``reg_clk`` cycle after the accepted write, which is two ``clk``
+cycles.
 
 
 Resets
 ======
 
-Each reset asserts asynchronously at its port and releases inside the block on
-the second rising edge of its own clock after the port is deasserted. While a
-domain is in reset, every valid and ready output of its ports is low, so no
-transfer completes. A valid held by the block before the reset is withdrawn.
+Each reset is asynchronous at its port and passes through two flops on its own
+domain's clock. A domain enters reset at the second rising edge of its clock
+after its reset port falls. Every valid and ready output of its ports falls just
+after that edge and stays low while the domain is in reset, so a transfer can
+still complete at that edge and none completes after it. A valid held by the
+block before the reset is withdrawn. Every register of the domain takes its
+reset value at the third rising edge. The domain leaves reset at the second
+rising edge after the port rises. The clock must run while the reset is held,
+and the port must be held low for at least three cycles of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -535,14 +574,17 @@ transfer completes. A valid held by the block before the reset is withdrawn.
        FIFO is emptied, ``STATUS`` with its saturation flags and the statistics
        are cleared, and the input
        enters SYNC. ``s_axis_tready`` and ``m_axis_tvalid`` are low. The
-       registers keep their values and stay accessible, and reads of core
-       values return their reset values. An output sequence cut by the reset
-       never gets ``m_axis_tlast``.
+       registers keep their values and stay accessible. A read of a core
+       value accepted at a ``reg_clk`` edge after the third rising edge of
+       ``clk`` after ``rst_n`` falls returns its reset value for as long as the
+       core is in reset. An output sequence cut by the reset never gets
+       ``m_axis_tlast``.
    * - ``reg_rst_n`` alone
      - ``SEQ_LEN`` and the shifts return to their reset values, and the
-       register port's readies and valids are low. An outstanding transaction
-       receives no response, and a write accepted before the reset is overwritten
-       by the reset value. The core keeps running with the values already copied
+       register port's readies and valids are low. A transaction whose
+       response has not been taken when the domain enters reset receives none,
+       and a write accepted before the reset is overwritten by the reset
+       value. The core keeps running with the values already copied
        into its halves, and the reset values take effect from the next accepted
        sequence start. ``STATUS``, its saturation flags included, and the
        statistics are not affected.
@@ -558,10 +600,9 @@ from stalling the NPU.
 A transfer offered in the first cycle after a reset ends completes by the normal
 handshake once the block raises its ready. ``s_axis_tready`` rises at the second
 rising edge of ``clk`` after ``rst_n`` is deasserted, so a beat already offered
-then is accepted at the third. The register port raises a ready one ``reg_clk``
-cycle after it sees the request, so a request already offered when
-``reg_rst_n`` is deasserted is accepted at the fourth rising edge of
-``reg_clk`` after the deassertion.
+then is accepted at the third. A register request already offered when
+``reg_rst_n`` is deasserted is seen at the third rising edge of ``reg_clk``
+after the deassertion and accepted at the fourth.
 
 
 Requests that meet
@@ -605,14 +646,16 @@ Requests that meet
    * - register reset and a later sequence start
      - The sequence takes the reset values unless new values are written first.
    * - register reset while a clear level is held
-     - The order is free. The clear, of a saturation flag too, may or may not
-       take effect.
+     - The clear, of a saturation flag too, acts in both ``clk`` cycles as
+       without the reset. A write is accepted no later than the edge at which
+       the register domain enters reset, so its level has ended by the edge at
+       which the domain's registers take their reset values.
    * - core reset and ``CLEAR_STATS``
      - The statistics are cleared either way.
    * - input stream write and compute read on a Q, K or V macro
-     - The compute read goes first and the input waits, with
-       ``s_axis_tready`` low if its skid buffer is full. They never address one
-       word, because they use different halves.
+     - The compute read goes first and the write waits, as given in Input
+       stream. They never address one word, because they use different
+       halves.
    * - input fill and the compute of a half
      - A half is filled only after its chunk's last tile has entered the array.
    * - combine and operand network on a score, weighted-key or state macro

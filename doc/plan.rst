@@ -293,8 +293,8 @@ Units
      - Contents
    * - ``ssm_in_stream``
      - beat decode and tag checks, writes of Q, K and V into the free half of
-       their buffers, decays to the prefix unit, the chunk configuration of
-       each half
+       their buffers, the pair register that holds an even token of Q or V,
+       decays to the prefix unit, the chunk configuration of each half
    * - ``ssm_prefix``
      - decay accumulation into two banks of 32 prefix values (one per half),
        ``ARRAY_COLS`` + 1 power lanes
@@ -321,10 +321,11 @@ Units
    * - ``ssm_clock_gate``
      - wrapper around the kit's ``ICGx1_ASAP7_75t_L``
    * - ``ssm_reset_sync``
-     - two-flop reset synchronizer, asynchronous assert and synchronous release
+     - two-flop reset synchronizer, asserted and released on the domain's clock
 
-``ARRAY_COLS`` (written C below) is 4 as planned, and the RTL supports 2 and 4.
-A block of 8 outputs is covered by 8 / C tiles.
+``ARRAY_COLS`` is written C below. It is 2 in the delivered block (see Frozen
+outline), and the RTL supports 2 and 4. A block of 8 outputs is covered by
+8 / C tiles.
 
 
 Array and operand network
@@ -379,15 +380,21 @@ diagonal are zero. The intra term stops at the block's last query for the same
 reason. Tiles that straddle the diagonal are computed in full and the combine
 masks their upper entries to zero.
 
-Q, K and V are stored as they arrive, one token a word, while the score and
-carried tiles need one feature of several tokens a cycle. The corner-turn
-buffers make this transposition in registers. The row-edge buffer loads eight
-16-byte words and the column-edge buffer C words, and each shifts out one
-feature a cycle. Both are double-buffered so that loads hide behind compute.
-The mismatch between narrow storage and wider compute formats, and between
-stored and needed operand order, is discussed by Slingerland and Smith,
-*Measuring the Performance of Multimedia Instruction Sets*, sections 7.1 and
-7.2. Krishnan et al., *Design of a 2D DCT/IDCT Application Specific VLIW
+K is stored as it arrives, 16 features of one token a word. Q and V are stored
+with 8 features of two tokens a word, an even token and the odd token after it
+(see Memories), so that one read serves two tokens. The score and carried tiles
+need one feature of several tokens a cycle, and the corner-turn buffers make
+this transposition in registers. In each segment of eight steps the row-edge
+buffer loads 8 features of eight queries from four Q words, read on every other
+cycle, and the column-edge buffer loads C words in the segment's last C cycles.
+These are K words for the scores, and one Q word for each query of the carried
+term. Each buffer shifts out one feature a cycle, and both are double-buffered
+so that loads hide behind compute. The intra and increment tiles read V on even
+steps only, because one word holds the features of the even step's token and of
+the odd step's. The mismatch between narrow storage and wider compute formats,
+and between stored and needed operand order, is discussed by Slingerland and
+Smith, *Measuring the Performance of Multimedia Instruction Sets*, sections 7.1
+and 7.2. Krishnan et al., *Design of a 2D DCT/IDCT Application Specific VLIW
 Processor Supporting Scaled and Sub-sampled Blocks*, section 3.2, keep their
 intermediate values in registers and so avoid a transposition memory, as the
 corner-turn buffers do here.
@@ -403,8 +410,9 @@ intra term into it before the output shift.
 
 The weighted-key job of a chunk starts when the operand network begins the
 chunk's first tile. It reads the half's 128 K words in K-port cycles that tiles
-do not use, and the combine forms two Kw words from each, 256 in all, with
-D(b(31) - b(j)) from power lane C.
+do not use, with at least three free cycles after each read, and the combine
+forms two Kw words from each, 256 in all, with D(b(31) - b(j)) from power lane
+C.
 
 
 Prefix unit
@@ -450,10 +458,14 @@ grant.
      - Contents
      - Address
      - Word
-   * - ``u_q_buf``, ``u_k_buf``, ``u_v_buf``
-     - Q, K, V of two chunks
+   * - ``u_q_buf``, ``u_v_buf``
+     - Q, V of two chunks
+     - half x 128 + m x 8 + g, with m = token >> 1 and g = feature >> 3
+     - byte n = x[2m][8g + n] and byte 8 + n = x[2m + 1][8g + n], n = 0 to 7
+   * - ``u_k_buf``
+     - K of two chunks
      - half x 128 + token x 4 + part
-     - byte n = x[token][16·part + n]
+     - byte n = k[token][16·part + n]
    * - ``u_score_buf``
      - S of one chunk, transposed
      - qb x 32 + j (128 of 256 words)
@@ -497,6 +509,16 @@ The port owners are:
    * - score, weighted key, state
      - combine, writes and the state's read-modify-write reads
      - operand network, reads
+
+The input keeps the four beats of an even token of Q or V in its pair register
+and writes no word for them. Each beat of the odd token then writes two words,
+one for each feature group of the beat. So does each beat of a chunk's last
+token when that token is even, and the odd halves of those words are never
+read, because missing tokens are masked. Compute reads V on even steps only, Q
+on every other cycle of a score tile and in the last C cycles of each segment
+of a carried tile, and K in the last C cycles of each segment of a score tile
+and for the weighted-key job. The input's writes take the cycles left free. A
+half is full when its chunk's last V word has been written.
 
 A request is taken by the macro at the end of the cycle in which it is
 presented, and the read data is valid in the next cycle only, where it must be
@@ -556,7 +578,8 @@ The sequencer does not issue a tile until its hold is released:
    * - Tile
      - Released when
    * - first tile of a chunk
-     - the chunk's half is full
+     - the chunk's half has been full for 16 cycles, so that the prefix bank of
+       a short chunk has finished summing
    * - intra (qb, every fb)
      - every score tile of query block qb of this chunk has been written to the
        score buffer
@@ -618,10 +641,22 @@ Cycle budget
      - 25,600
 
 The bound of 12,800 cycles a chunk applies at four columns and scales inversely
-with the column count. The margin of 2,048 cycles at four columns (4,096 at two) absorbs the holds
-and the final drain. The
-input needs 388 beats for a full chunk, and the output sends 256, both far
-below the chunk time, so the streams limit throughput only when they stall.
+with the column count. The margin of 2,048 cycles at four columns (4,096 at
+two) absorbs the holds and the final drain.
+
+The output sends 256 beats for a full chunk, in bursts of up to eight as blocks
+finish, and its FIFO holds 16. A consumer that takes one beat every 16 cycles at
+four columns, or every 32 at two, keeps the chunk period. A slower consumer
+holds compute at block boundaries and lowers the chunk rate, even when it takes
+each chunk's beats within a period. At four columns, one beat every 18 cycles
+already puts chunks 10,764 cycles apart instead of 10,752.
+
+The input processes a Q or V beat of an odd token in two cycles and every
+other beat in one, so a full chunk of 388 beats takes about 516 cycles at full
+rate (4 for the decays, 192 for Q, 128 for K and 192 for V), and somewhat more
+while compute reads take the macro ports first. An input that delivers each
+chunk within a period therefore keeps the period, one chunk every 10,752 cycles
+at four columns and every 21,504 at two.
 
 The sustained-workload bench run (``+test=workload``) measures the worst chunk
 time at the ports and the worst handoff, and reports them with the column count
@@ -642,9 +677,10 @@ chunk to the first use of that state in the next.
   edge carries the first requantized state word.
 
 The handoff is cycle(B) - cycle(A), signed. It is counted only when both chunks
-belong to one sequence and chunk c + 1's half was full when chunk c's last tile
-was issued, so waiting for input is never counted. The specification's limit is
-11 cycles.
+belong to one sequence and chunk c + 1 was buffered, its half full with its last
+V word written, when chunk c's last increment tile was issued. Such a chunk
+follows that tile back to back, so waiting for input is never counted. The
+specification's limit is 11 cycles.
 
 With back-to-back tiles the last increment tile's last operand enters in cycle
 t, its row 0 drains in cycle t + 10 and the next chunk's first operand enters in
@@ -677,10 +713,14 @@ as levels held for one ``reg_clk`` cycle, two ``clk`` cycles.
 
 Each reset (``rst_n`` for the core, ``reg_rst_n`` for the registers, both
 active low) is asynchronous at its port and enters its own domain through
-``ssm_reset_sync``, two flops that assert at once and release on the second
-rising edge of the domain's clock. Every other register resets synchronously
-from the synchronized reset of its domain. Datapath and buffer registers carry
-no reset.
+``ssm_reset_sync``, two flops on the domain's clock with no asynchronous clear.
+The first flop samples the port and the second takes the first, so the
+synchronized reset falls just after the second rising edge after the port falls
+and rises just after the second rising edge after the port rises. The valid and
+ready outputs that it gates therefore change only at clock edges. Every other
+register resets synchronously from the synchronized reset of its domain, at the
+third edge, so the clock must run while the reset is held. Datapath and buffer
+registers carry no reset.
 
 Clock gates are ``ssm_clock_gate`` instances around the kit's
 ``ICGx1_ASAP7_75t_L`` and serve groups of 32 or more flops that share one load
@@ -699,13 +739,21 @@ The clock tree of ``reg_clk`` is balanced to the insertion delay of ``clk`` at
 the registers that exchange data between the domains, at SS and at FF. Its
 delay chain is built of the tree's own buffer (``BUFx12f``), whose delay falls
 from SS to FF in about the same ratio as that of ``clk``'s tree (0.61 against
-0.62), so that the balance holds at both corners. The macros' clock pins
-are on the core clock's tree, on the branch that also feeds the clock gates,
-and not on a tree of their own. Hung on the nearest leaf of the ungated flops
-instead, the north-row SRAMs would get about 100 um of leaf wire. Delay buffers
-go in ahead of every leaf driver whose registers arrive more than 8 ps before a
-high quantile of the leaf groups, and one more ahead of a group that captures
-the worst setup paths when the paths that it launches can spare it.
+0.62), so that the balance holds at both corners.
+
+The macros' clock pins are disconnected before the tree of ``clk`` is built,
+because the tree builder would put them on its macro tree with the clock gates,
+where their arrivals spread over 100 ps. Once the tree stands, each macro's
+clock pin is driven by a buffer of its own at the pin, fed by a chain of
+buffers laid along an L from the root buffer of ``clk``. The pins are not hung
+on nets of the tree, since the added load would slow every register beneath
+them, and one wire from the root to the far macros would take hundreds of
+picoseconds. Delay buffers go in ahead of every leaf driver whose registers
+arrive more than 8 ps before the 90th percentile of the leaf groups' mean
+arrivals. The macros' chains are balanced to arrive 10 ps before that target,
+which eases the hold of the macros' inputs. One more delay buffer goes ahead of
+a group that captures the worst setup paths when the paths that it launches can
+spare it.
 
 
 Timing targets
