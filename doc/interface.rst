@@ -284,8 +284,8 @@ register, while:
 A Q or V beat of an odd token, or of a chunk's last token when that token is
 even, writes two buffer words and stays in the head register until the first of
 them has been written, so it is processed in two cycles. Every other beat is
-processed in one. A buffer write waits at most [N] cycles for its macro
-port. While a chunk start waits for its half, for example while the older chunk
+processed in one. A buffer write waits for its macro port at most six cycles
+at four columns and three at two, and a V write at most one cycle. While a chunk start waits for its half, for example while the older chunk
 in that half runs its increments, the chunk start and the beat after it are
 accepted before ``s_axis_tready`` falls, and no beat is lost.
 
