@@ -6,7 +6,10 @@ The plan was reviewed before design work by working concrete cases through it,
 and only faults shown by a failing case were kept. R1 to R10 are the findings of
 that review. C1 to C4 are four further faults found on reading the plan, which
 were fixed in it in the same way. The plan was corrected for every row before
-the RTL was written. Bench runs are named by their ``+test`` argument.
+the RTL was written. A1 and A2 are faults found in the released block, and D1
+to D6 are the findings of the same kind of review of the changes that mend
+them, worked from the requirements and the changed plan alone. Bench runs are
+named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +140,73 @@ the RTL was written. Bench runs are named by their ``+test`` argument.
        notes, and the constraints add it to the inter-clock setup and hold
        uncertainty in both directions.
      - sign-off timing run
+   * - A1
+     - Compute read the V buffer in every cycle of the intra and increment
+       tiles and Q in every cycle of the score tiles, and a compute read takes
+       the single port first. An input write could wait a whole phase (4,096
+       cycles of increments at four columns), so a chunk accepted during the
+       increments was full only at the last increment tile and started 28
+       cycles late (handoff 19, not counted), and an input paced at 87% of a
+       period gave chunks 13,759 cycles apart.
+     - serious
+     - Q and V words hold eight features of two tokens. The input keeps an
+       even token's beats in a pair register and writes two words for each
+       beat of the odd token, and compute reads Q and V at most on alternate
+       cycles of those tiles, so a write waits at most six cycles.
+     - ``+test=handoff_late``, ``+test=paced``
+   * - A2
+     - The synchronizers cleared asynchronously, so ``m_axis_tvalid``,
+       ``s_axis_tready`` and the AXI4-Lite readies and valids fell a few gate
+       delays after the reset port, between clock edges and untimed.
+     - serious
+     - Both synchronizer flops are clocked with no asynchronous clear, so each
+       domain enters reset at a clock edge and its outputs change only there.
+     - ``+test=core_reset_edge``, ``+test=reg_reset_edge``
+   * - D1
+     - A sequence start that waits for a half in use was described as writing
+       its register copy into that half at acceptance, which would change the
+       shifts and length of the chunk still computing there.
+     - serious
+     - The copy is kept in the input at acceptance and written into the half
+       when the start is processed, once the half is free (as built).
+     - ``+test=heads``
+   * - D2
+     - A half refilled while its last increment tile drains could hand the
+       draining rows the next chunk's first-chunk flag.
+     - serious
+     - Each tile carries the first-chunk flag in its tag and the increment rows
+       take a fixed shift (as built), stated in the plan.
+     - ``+test=workload``, ``+test=heads`` (bit-exact over back-to-back chunks)
+   * - D3
+     - A chunk of one token is full 21 cycles after its fourth decay beat and
+       offered 16 cycles later, 37 cycles after that beat, while the prefix
+       bank is complete only within 40 cycles.
+     - minor
+     - None in this change. The pair writes offer such a chunk 8 cycles later
+       than before, and the first read of b(31) after the offer was not traced.
+       A one-token chunk is always a sequence's last, so only ``SAT_KEY`` and
+       ``SAT_UPDATE`` could differ.
+     - open
+   * - D4
+     - An input that delivers each chunk within a period can still miss it,
+       since the half must be full 16 cycles before the previous chunk's last
+       tile and fills up to nine cycles after the last beat.
+     - minor
+     - The plan's Cycle budget gives the condition as a period less 26 cycles.
+     - ``+test=paced``
+   * - D5
+     - At power-up the synchronizer and port registers start unknown, so the
+       valid and ready outputs are undefined until the second edge of each
+       clock with its reset low.
+     - moderate
+     - The integration notes require the neighbours to be held in reset, or to
+       ignore those outputs, until then.
+     - the four-state reset run (``make bench-icarus-reset``) for the outputs
+       after reset
+   * - D6
+     - Exact edge counts were given for an asynchronous port, which can fall
+       within the first flop's setup window.
+     - minor
+     - The counts hold for a port that changes at least a setup time before
+       an edge, and are one edge later otherwise.
+     - none, a statement of the synchronizer's behaviour

@@ -317,7 +317,11 @@ domain enters reset at the second rising edge of that clock after the pin falls
 and leaves it at the second rising edge after the pin rises. Its registers take
 their reset values synchronously at the third edge, so the domain's clock must
 run while the reset is asserted, and the reset must stay asserted for at least
-three cycles of that clock. While a domain is in reset, every valid and ready
+three cycles of that clock. When the pin changes within a setup time of the
+first of those edges, the domain enters or leaves reset one edge later. At
+power-up the valid and ready outputs are undefined until the second rising edge
+of each clock with its reset low, so the neighbours must be held in reset, or
+must ignore those outputs, until then. While a domain is in reset, every valid and ready
 output of its ports is low, so no transfer completes after the edge at which
 the domain enters reset.
 

@@ -289,9 +289,11 @@ at four columns and three at two, and a V write at most one cycle. While a chunk
 in that half runs its increments, the chunk start and the beat after it are
 accepted before ``s_axis_tready`` falls, and no beat is lost.
 
-When the sequence-start beat is accepted, the chunk's half takes a copy of
+When the sequence-start beat is accepted, the input keeps a copy of
 ``SEQ_LEN`` and the five shifts as the registers hold them in that ``clk``
-cycle, even when the beat then waits in the input. Every later chunk of the
+cycle, even when the beat then waits in the input. The copy is written into the
+chunk's half when the beat is processed, once that half is free, so a half
+still in use by compute keeps its values. Every later chunk of the
 sequence copies the values of the preceding chunk's half. A head therefore
 keeps the values that were in the registers when its first beat was accepted.
 
@@ -555,13 +557,18 @@ Resets
 
 Each reset is asynchronous at its port and passes through two flops on its own
 domain's clock. A domain enters reset at the second rising edge of its clock
-after its reset port falls. Every valid and ready output of its ports falls just
+after its reset port falls, or at the third when the port falls within a setup
+time of the first of those edges, and likewise on release. Every valid and ready output of its ports falls just
 after that edge and stays low while the domain is in reset, so a transfer can
 still complete at that edge and none completes after it. A valid held by the
 block before the reset is withdrawn. Every register of the domain takes its
 reset value at the third rising edge. The domain leaves reset at the second
 rising edge after the port rises. The clock must run while the reset is held,
 and the port must be held low for at least three cycles of its clock.
+At power-up the synchronizer and the port registers start in unknown states, so
+the valid and ready outputs are undefined until the second rising edge of each
+clock with its reset low. The neighbours must be held in reset, or ignore those
+outputs, until then.
 
 .. list-table::
    :header-rows: 1

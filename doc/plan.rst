@@ -425,7 +425,10 @@ power lanes, each of which returns D(b(hi) - b(lo)) three cycles after a
 request, where lo may also select b = 0. Lanes 0 to C - 1 serve the combine's
 lanes, and lane C serves the weighted-key path and the state decay D(b(31)).
 The combine latches D(b(31)) before a chunk's increment tiles, because the half
-and its bank may be refilled while the last increments drain.
+and its bank may be refilled while the last increments drain. For the same
+reason each tile carries the first-chunk flag in its tag, and the increment
+rows take a fixed shift, so a refill does not reach the rows of a tile that
+still drains.
 
 
 Chunk configuration
@@ -654,9 +657,12 @@ already puts chunks 10,764 cycles apart instead of 10,752.
 The input processes a Q or V beat of an odd token in two cycles and every
 other beat in one, so a full chunk of 388 beats takes about 516 cycles at full
 rate (4 for the decays, 192 for Q, 128 for K and 192 for V), and somewhat more
-while compute reads take the macro ports first. An input that delivers each
-chunk within a period therefore keeps the period, one chunk every 10,752 cycles
-at four columns and every 21,504 at two.
+while compute reads take the macro ports first. A chunk starts back to back
+only when its half is full 16 cycles before the previous chunk's last tile
+enters the array, and its half is full at most nine cycles after its last beat
+is accepted. An input that delivers each chunk within a period less 26 cycles,
+counted from the cycle its half becomes free, therefore keeps the period, one
+chunk every 10,752 cycles at four columns and every 21,504 at two.
 
 The sustained-workload bench run (``+test=workload``) measures the worst chunk
 time at the ports and the worst handoff, and reports them with the column count
