@@ -1559,11 +1559,11 @@ module semeru_ssm_tb;
 
         begin
             commands[0] = {160{1'b1}};
-            $readmemh({"build/eco1/src/tests/cases/", case_name, ".hex"}, commands);
-            $readmemh({"build/eco1/src/tests/cases/", case_name, ".exp.hex"}, expected);
+            $readmemh({"tests/cases/", case_name, ".hex"}, commands);
+            $readmemh({"tests/cases/", case_name, ".exp.hex"}, expected);
             command = commands[0];
             if (command[159:156] != OP_HEADER)
-                fail({"no case file build/eco1/src/tests/cases/", case_name, ".hex"});
+                fail({"no case file tests/cases/", case_name, ".hex"});
             watchdog_limit = {6'd0, command[143:128], 10'd0};
             input_profile = command[3:0];
             output_profile = command[7:4];
