@@ -666,14 +666,14 @@ def starve():
     beats = model.input_beats(head)
     case.set_registers(head.length, head.shifts)
     case.send(beats[:388])
-    case.wait_idle()
+    settle(case)
     case.wait(600)
     case.send(beats[388:388 + 40])
     case.wait(2500)
     case.send(beats[388 + 40:388 + 300])
     case.wait(1500)
     case.send(beats[388 + 300:])
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=2, handoff_valid=False)
 
     # a one-token chunk arriving late, so it computes as soon as its beats are in
@@ -681,14 +681,14 @@ def starve():
     beats = model.input_beats(head)
     case.set_registers(head.length, head.shifts)
     case.send(beats[:388])
-    case.wait_idle()
+    settle(case)
     case.send(beats[388:])
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=4, handoff_valid=False)
 
     # input ready in time
     case.head(typical_head(rng, 70))
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=7, handoff_valid=True)
 
     # output held long enough to saturate CHUNK_CYCLES, then held with only the last beats left
