@@ -77,7 +77,9 @@
       "+test=flag_strobe",
       "+test=flag_meet",
       "+test=flag_core_reset",
-      "+test=flag_reg_reset"
+      "+test=flag_reg_reset",
+      "+test=handoff_late",
+      "+test=paced"
     ],
     "timescale": "1ns/1ps"
   },

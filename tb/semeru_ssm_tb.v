@@ -38,6 +38,9 @@ module semeru_ssm_tb;
     localparam CORE_RELEASE_EDGES = 3;
     localparam REG_RELEASE_EDGES = 4;
 
+    // a counted handoff between back-to-back tiles, row 0 draining 10 cycles after the last operand
+    localparam integer HANDOFF_BACK_TO_BACK = -9;
+
     reg          clk;
     reg          reg_clk;
     reg          rst_n;
@@ -135,6 +138,7 @@ module semeru_ssm_tb;
     reg  [3:0]   columns;
     reg  [31:0]  chunk_bound;
     reg  [31:0]  chunk_floor;
+    integer      paced_gap;
     integer      pointer;
     reg          done;
     reg          x_check;
@@ -160,6 +164,8 @@ module semeru_ssm_tb;
     reg  [31:0]  repeat_left;
     reg          interval_valid;
     reg  [31:0]  last_chunk_cycle;
+    reg  [31:0]  chunk_interval [0:31];
+    reg  [31:0]  interval_count;
     reg  [31:0]  chunk_outputs;
     reg  [31:0]  chunk_output_cycle [0:3];
     reg          chunk_output_full [0:3];
@@ -294,6 +300,9 @@ module semeru_ssm_tb;
                             expect_index, cycle, cycle - last_chunk_cycle);
                         if (cycle - last_chunk_cycle > worst_interval)
                             worst_interval <= cycle - last_chunk_cycle;
+                        if (interval_count < 32)
+                            chunk_interval[interval_count[4:0]] <= cycle - last_chunk_cycle;
+                        interval_count <= interval_count + 1;
                     end
                     interval_valid <= expected_word[132:128] == 5'd31;
                     last_chunk_cycle <= cycle;
@@ -420,6 +429,7 @@ module semeru_ssm_tb;
                     else if (input_random[2:0] == 3'd0)
                         input_gap = 1 + {30'd0, input_random[10:9]};
                 end
+                4'd3: input_gap = paced_gap;
                 default: input_gap = 0;
             endcase
         end
@@ -939,6 +949,8 @@ module semeru_ssm_tb;
         reg [1:0] latest;
         reg [1:0] response;
         begin
+            if (command[134])
+                check_period(command);
             axi_read(REG_CHUNKS, chunks, response);
             axi_read(REG_HANDOFF_CYCLES, handoff, response);
             axi_read(REG_CHUNK_CYCLES, chunk_cycles, response);
@@ -1400,6 +1412,95 @@ module semeru_ssm_tb;
         end
     endtask
 
+    // The last beat of a head is held back into the increment tiles of the chunk before it. The first
+    // output beat leaves a few cycles after row 0 of intra block (0, 0) drains, 1,088 / C + 9 cycles after
+    // the chunk's first operand, and its last increment value leaves 43,008 / C + 9 cycles after that
+    // operand, so a beat offered 33,728 / C cycles after the first output beat comes about 8,192 / C
+    // cycles before the chunk ends, half way through its increment tiles.
+    task automatic late_beat(input [159:0] command);
+        reg [31:0] start;
+        reg [31:0] anchor;
+        reg [31:0] offer;
+        integer first;
+        integer count;
+        integer beat;
+        begin
+            count = {16'd0, command[15:0]};
+            first = pointer;
+            pointer = pointer + count + 1;
+            start = expect_index;
+            anchor = 0;
+            fork
+                begin
+                    for (beat = first; beat < first + count; beat = beat + 1)
+                        present_beat(commands[beat]);
+                end
+                begin
+                    while (expect_index == start)
+                        @(negedge clk);
+                    anchor = output_cycle;
+                end
+            join
+            offer = anchor + 32'd33728 / {28'd0, columns};
+            if (cycle >= offer)
+                fail($sformatf("beats before the late one still arriving at cycle %0d, %0d cycles after the first output beat",
+                    cycle, cycle - anchor));
+            while (cycle < offer)
+                @(negedge clk);
+            present_beat(commands[first + count]);
+            $display("last beat offered %0d cycles after the first output beat, accepted at cycle %0d", offer - anchor,
+                input_cycle);
+        end
+    endtask
+
+    // Chunk ends at the output against the handoff that they give. Back-to-back chunks end one chunk's
+    // operand cycles apart.
+    task automatic check_period(input [159:0] command);
+        reg [31:0] chunk_cycles;
+        reg [31:0] handoff;
+        reg [31:0] status;
+        reg [31:0] longest;
+        reg [31:0] derived;
+        reg [1:0] response;
+        string intervals;
+        string problems;
+        integer count;
+        integer index;
+        integer missed;
+        begin
+            axi_read(REG_CHUNK_CYCLES, chunk_cycles, response);
+            axi_read(REG_HANDOFF_CYCLES, handoff, response);
+            axi_read(REG_STATUS, status, response);
+            count = interval_count < 32 ? interval_count : 32;
+            intervals = "";
+            longest = 0;
+            missed = 0;
+            for (index = 0; index < count; index = index + 1) begin
+                intervals = {intervals, $sformatf(" %0d", chunk_interval[index])};
+                if (chunk_interval[index] != chunk_floor)
+                    missed = missed + 1;
+                if (chunk_interval[index] > longest)
+                    longest = chunk_interval[index];
+            end
+            derived = longest - chunk_cycles;
+            $display("chunk ends at the output%0s cycles apart, period %0d, bound %0d", intervals, chunk_floor, chunk_bound);
+            $display("CHUNK_CYCLES %0d, handoff from the longest interval %0d, HANDOFF_CYCLES %0d HANDOFF_VALID %0d",
+                chunk_cycles, $signed(derived), $signed(handoff), status[3]);
+
+            problems = "";
+            if (command[135] && (!status[3] || $signed(handoff) != HANDOFF_BACK_TO_BACK))
+                problems = $sformatf("HANDOFF_VALID %0d HANDOFF_CYCLES %0d (%0d from the output), expected a counted %0d; ",
+                    status[3], $signed(handoff), $signed(derived), HANDOFF_BACK_TO_BACK);
+            if (interval_count != {24'd0, command[39:32]})
+                problems = {problems, $sformatf("%0d chunk intervals measured, expected %0d; ", interval_count, command[39:32])};
+            if (missed != 0 || longest > chunk_bound)
+                problems = {problems, $sformatf("chunk ends%0s cycles apart, expected %0d each and at most %0d; ", intervals,
+                    chunk_floor, chunk_bound)};
+            if (problems != "")
+                fail(problems.substr(0, problems.len() - 3));
+        end
+    endtask
+
     // four-state check of the control outputs after reset, for Icarus
     task automatic unknown_outputs;
         reg [31:0] data;
@@ -1486,6 +1587,7 @@ module semeru_ssm_tb;
         loop_pointer = 0;
         loop_left = 0;
         last_chunk_cycle = 0;
+        interval_count = 0;
         chunk_outputs = 0;
         worst_interval = 0;
         output_held = 1'b0;
@@ -1527,6 +1629,7 @@ module semeru_ssm_tb;
         columns = 4'd4;
         chunk_bound = 12800;
         chunk_floor = 10752;
+        paced_gap = 0;
         pointer = 1;
 
         rst_n = 1'b0;
@@ -1590,6 +1693,9 @@ module semeru_ssm_tb;
         chunk_bound = 12800 * 4 / {28'd0, columns};
         chunk_floor = 10752 * 4 / {28'd0, columns};
 
+        // one beat every 24 cycles at four columns, every 49 at two
+        paced_gap = (columns == 4'd4 ? 24 : 49) - 1;
+
         while (!done) begin
             command = commands[pointer];
             pointer = pointer + 1;
@@ -1638,7 +1744,12 @@ module semeru_ssm_tb;
                 OP_PENDING: pending(command);
                 OP_STATS: check_stats(command);
                 OP_SPLIT: split_write(command);
-                OP_HOLD: output_hold = command[128];
+                OP_HOLD: begin
+                    if (command[129])
+                        late_beat(command);
+                    else
+                        output_hold = command[128];
+                end
                 OP_END: begin
                     while (expect_index < command[31:0])
                         @(negedge clk);

@@ -122,6 +122,11 @@ class Case:
         for data, user in beats:
             self.beat(data, user)
 
+    # the last beat waits until the middle of the previous chunk's increment tiles
+    def send_late(self, beats):
+        self.add(OP_HOLD, 2, len(beats) - 1)
+        self.send(beats)
+
     def head(self, head):
         self.set_registers(head.length, head.shifts)
         self.send(model.input_beats(head))
@@ -154,9 +159,13 @@ class Case:
     def wait_status(self, value, mask):
         self.add(OP_WAIT, 8, value | (mask << 16))
 
-    def stats(self, chunks=None, handoff_valid=None, figures=False, from_output=False):
+    # intervals: chunk ends at the output that must lie exactly one chunk period apart
+    def stats(self, chunks=None, handoff_valid=None, figures=False, from_output=False, intervals=None, counted=False):
         arg = 0
         payload = 0
+        if intervals is not None:
+            arg |= 64 | (128 if counted else 0)
+            payload |= intervals << 32
         if handoff_valid is not None:
             arg |= 1 | (2 if handoff_valid else 0)
         if self.interval_check:
@@ -166,7 +175,7 @@ class Case:
         if from_output:
             arg |= 32
         if chunks is not None:
-            payload = chunks | (1 << 16)
+            payload |= chunks | (1 << 16)
         self.add(OP_STATS, arg, payload)
 
     # resets
@@ -566,6 +575,31 @@ def workload():
         case.head(typical_head(rng, length))
     case.wait_idle()
     case.stats(chunks=9, handoff_valid=True, figures=True)
+    case.read_status()
+    case.finish()
+
+
+def handoff_late():
+    rng = np.random.default_rng(1301)
+    case = Case("handoff_late")
+
+    # the second chunk completes half way through the first chunk's increment tiles, still in time
+    # for a back-to-back start
+    head = typical_head(rng, 64)
+    case.set_registers(head.length, head.shifts)
+    case.send_late(model.input_beats(head))
+    settle(case)
+    case.stats(chunks=2, handoff_valid=True, intervals=1, counted=True)
+    case.read_status()
+    case.finish()
+
+
+def paced():
+    rng = np.random.default_rng(1302)
+    case = Case("paced", input_profile=3)
+    case.head(typical_head(rng, 192))
+    settle(case)
+    case.stats(chunks=6, handoff_valid=True, intervals=5, counted=True)
     case.read_status()
     case.finish()
 
@@ -1301,6 +1335,8 @@ def main():
     flag_meet()
     flag_core_reset()
     flag_reg_reset()
+    handoff_late()
+    paced()
 
 
 if __name__ == "__main__":
