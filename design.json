@@ -79,7 +79,9 @@
       "+test=flag_core_reset",
       "+test=flag_reg_reset",
       "+test=handoff_late",
-      "+test=paced"
+      "+test=paced",
+      "+test=core_reset_edge",
+      "+test=reg_reset_edge"
     ],
     "timescale": "1ns/1ps"
   },

@@ -5,7 +5,7 @@ BENCH_PERIOD := 0.943
 BENCH_RUNS := test=workload test=stalls,seed=1 test=stalls,seed=2 test=stalls,seed=3 test=heads test=saturate \
 	test=starve test=regs test=stats test=core_reset test=reg_reset test=tags \
 	test=flag_score test=flag_key test=flag_state test=flag_carry test=flag_out test=flag_update test=flag_quiet test=flag_strobe test=flag_meet test=flag_core_reset test=flag_reg_reset \
-	test=handoff_late test=paced
+	test=handoff_late test=paced test=core_reset_edge test=reg_reset_edge
 BENCH_VERILATOR := verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style \
 	--top-module semeru_ssm_tb -j 4
 

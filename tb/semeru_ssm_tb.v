@@ -38,6 +38,12 @@ module semeru_ssm_tb;
     localparam CORE_RELEASE_EDGES = 3;
     localparam REG_RELEASE_EDGES = 4;
 
+    // rising edges from a reset's assertion after which its port may no longer answer
+    localparam ASSERT_EDGES = 3;
+
+    // port outputs change no later than this after a rising edge of their clock
+    localparam real EDGE_WINDOW_NS = 0.150;
+
     // a counted handoff between back-to-back tiles, row 0 draining 10 cycles after the last operand
     localparam integer HANDOFF_BACK_TO_BACK = -9;
 
@@ -143,11 +149,17 @@ module semeru_ssm_tb;
     reg          done;
     reg          x_check;
 
-    // reset windows
+    // reset windows. With settling resets a port may go on answering for up to ASSERT_EDGES rising
+    // edges of its clock after its reset falls, and its outputs change only just after those edges.
+    reg          reset_settle;
     reg  [1:0]   core_release;
     reg  [1:0]   reg_release;
-    wire         core_in_reset = !rst_n || core_release < 2'd2;
-    wire         reg_in_reset = !reg_rst_n || reg_release < 2'd2;
+    reg  [1:0]   core_assert;
+    reg  [1:0]   reg_assert;
+    real         clk_rise_ns;
+    real         reg_rise_ns;
+    wire         core_in_reset = rst_n ? core_release < 2'd2 : !reset_settle || core_assert == ASSERT_EDGES;
+    wire         reg_in_reset = reg_rst_n ? reg_release < 2'd2 : !reset_settle || reg_assert == ASSERT_EDGES;
 
     // stream monitors
     reg  [31:0]  input_count;
@@ -240,6 +252,9 @@ module semeru_ssm_tb;
         /* verilator lint_off ZERODLY */
         forever begin
             #(low_ns);
+            clk_rise_ns = $realtime;
+            if (!reg_clk)
+                reg_rise_ns = $realtime;
             clk = 1'b1;
             reg_clk = ~reg_clk;
             #(high_ns);
@@ -255,6 +270,10 @@ module semeru_ssm_tb;
             core_release <= 2'd0;
         else if (core_release != 2'd3)
             core_release <= core_release + 2'd1;
+        if (rst_n)
+            core_assert <= 2'd0;
+        else if (core_assert != ASSERT_EDGES)
+            core_assert <= core_assert + 2'd1;
 
         if (jump_request != jump_done) begin
             expect_index <= jump_start;
@@ -342,6 +361,10 @@ module semeru_ssm_tb;
             reg_release <= 2'd0;
         else if (reg_release != 2'd3)
             reg_release <= reg_release + 2'd1;
+        if (reg_rst_n)
+            reg_assert <= 2'd0;
+        else if (reg_assert != ASSERT_EDGES)
+            reg_assert <= reg_assert + 2'd1;
 
         if (checking) begin
             if (reg_in_reset && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
@@ -394,6 +417,20 @@ module semeru_ssm_tb;
             r_held <= s_axil_rvalid && !s_axil_rready && reg_rst_n;
             r_held_beat <= {s_axil_rresp, s_axil_rdata};
         end
+    end
+
+    // port outputs against their clock edges
+    always @(s_axis_tready or m_axis_tvalid) begin
+        if (checking && reset_settle && $realtime - clk_rise_ns > EDGE_WINDOW_NS)
+            fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d changed %0d ps after a rising edge of clk",
+                s_axis_tready, m_axis_tvalid, $rtoi(($realtime - clk_rise_ns) * 1000.0 + 0.5)));
+    end
+
+    always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid) begin
+        if (checking && reset_settle && $realtime - reg_rise_ns > EDGE_WINDOW_NS)
+            fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d changed %0d ps after a rising edge of reg_clk",
+                s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
+                $rtoi(($realtime - reg_rise_ns) * 1000.0 + 0.5)));
     end
 
     // output back-pressure
@@ -1501,6 +1538,226 @@ module semeru_ssm_tb;
         end
     endtask
 
+    /* verilator lint_off ZERODLY */
+    // Core reset 300 ps after a rising edge of clk, with an output beat waiting and s_axis_tready high. The
+    // next head's first beat waits at the port from the point where the outputs must have fallen.
+    task automatic core_reset_edge(input [159:0] command);
+        reg [159:0] beat;
+        reg [1:0] sampled;
+        reg [31:0] start;
+        reg [31:0] released;
+        integer hold;
+        integer low_edge;
+        integer edge_index;
+        begin
+            beat = commands[pointer];
+            pointer = pointer + 1;
+            if (beat[159:156] != OP_BEAT)
+                fail("case file: a core reset must be followed by a beat");
+            hold = {16'd0, command[143:128]};
+            if (hold <= ASSERT_EDGES)
+                fail("case file: a core reset between clock edges is held longer");
+
+            // output beat waiting with the input ready
+            output_hold = 1'b1;
+            start = cycle;
+            repeat (4) @(negedge clk);
+            while (!m_axis_tvalid || !s_axis_tready) begin
+                if (cycle - start > 4000)
+                    fail("no output beat waiting with s_axis_tready high");
+                @(negedge clk);
+            end
+            @(posedge clk);
+            #(0.3);
+            sampled = {s_axis_tready, m_axis_tvalid};
+            if (sampled != 2'b11)
+                fail("output beat or s_axis_tready lost before the core reset");
+            rst_n = 1'b0;
+            jump_start = command[31:0];
+            jump_end = command[63:32];
+            jump_request = !jump_request;
+
+            // samples just after the fall and just before the next rising edge
+            #(0.01);
+            if ({s_axis_tready, m_axis_tvalid} != sampled)
+                fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d just after rst_n fell between clock edges",
+                    s_axis_tready, m_axis_tvalid));
+            #(period_ns - 0.32);
+            if ({s_axis_tready, m_axis_tvalid} != sampled)
+                fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d before the rising edge of clk after rst_n fell",
+                    s_axis_tready, m_axis_tvalid));
+
+            low_edge = 0;
+            for (edge_index = 1; edge_index <= ASSERT_EDGES; edge_index = edge_index + 1) begin
+                @(posedge clk);
+                @(negedge clk);
+                if (low_edge == 0 && !s_axis_tready && !m_axis_tvalid)
+                    low_edge = edge_index;
+            end
+            if (low_edge == 0)
+                fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d after %0d rising edges of clk with rst_n low",
+                    s_axis_tready, m_axis_tvalid, ASSERT_EDGES));
+
+            // next head's first beat waits for the release
+            s_axis_tdata = beat[127:0];
+            s_axis_tuser = beat[131:128];
+            s_axis_tvalid = 1'b1;
+            start = input_count;
+            repeat (hold - ASSERT_EDGES) @(posedge clk);
+            #(0.3);
+            rst_n = 1'b1;
+            released = cycle;
+            while (input_count == start) begin
+                @(negedge clk);
+                if (cycle - released > 8)
+                    fail("beat waiting at the end of a core reset was not accepted");
+            end
+            s_axis_tvalid = 1'b0;
+            output_hold = 1'b0;
+            $display("core reset of %0d cycles from 300 ps after a rising edge of clk: outputs low after edge %0d, waiting beat accepted at clk edge %0d after the release",
+                hold, low_edge, input_cycle - released + 1);
+        end
+    endtask
+
+    // Register reset midway between clk's falling and rising edges in a reg_clk cycle in which AWREADY and
+    // WREADY answer a write, while a read response is held with RREADY low. The write is either taken
+    // before the reset acts, and then overwritten, or taken after the release like the read offered then.
+    task automatic register_reset_edge(input [159:0] command);
+        reg [4:0] sampled;
+        reg [31:0] start;
+        reg [31:0] ar_start;
+        reg [31:0] r_base;
+        reg [31:0] b_start;
+        reg [31:0] fall_edge;
+        reg [31:0] released_edge;
+        reg [31:0] data;
+        reg [1:0] response;
+        reg taken_before;
+        real offset_ns;
+        integer hold;
+        integer low_edge;
+        integer edge_index;
+        begin
+            hold = {24'd0, command[127:120]};
+            if (hold <= ASSERT_EDGES)
+                fail("case file: a register reset between clock edges is held longer");
+            offset_ns = 0.75 * period_ns;
+
+            // read response held
+            s_axil_rready = 1'b0;
+            r_base = r_count;
+            ar_start = ar_count;
+            s_axil_araddr = command[47:40];
+            s_axil_arvalid = 1'b1;
+            while (s_axil_arvalid) begin
+                @(negedge clk);
+                if (ar_count != ar_start)
+                    s_axil_arvalid = 1'b0;
+            end
+            while (!s_axil_rvalid)
+                @(negedge clk);
+            if (s_axil_rdata != command[79:48])
+                fail($sformatf("held read of %02h: %08h, expected %08h", command[47:40], s_axil_rdata, command[79:48]));
+
+            // write in its handshake
+            s_axil_bready = 1'b0;
+            b_start = b_count;
+            axi_offer_write_start(command[39:32], command[31:0]);
+            start = cycle;
+            @(posedge reg_clk);
+            #(offset_ns);
+            while (!s_axil_awready || !s_axil_wready) begin
+                if (cycle - start > 40)
+                    fail("AWREADY and WREADY not raised for the write");
+                @(posedge reg_clk);
+                #(offset_ns);
+            end
+            if (!s_axil_rvalid)
+                fail("read response not held at the register reset");
+            sampled = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid};
+            reg_rst_n = 1'b0;
+            fall_edge = reg_edge;
+            released_edge = 0;
+
+            fork
+                begin
+                    #(0.01);
+                    if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} != sampled)
+                        fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d just after reg_rst_n fell between clock edges",
+                            s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+                    #(2.0 * period_ns - offset_ns - 0.02);
+                    if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} != sampled)
+                        fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d before the rising edge of reg_clk after reg_rst_n fell",
+                            s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+
+                    low_edge = 0;
+                    for (edge_index = 1; edge_index <= ASSERT_EDGES; edge_index = edge_index + 1) begin
+                        @(posedge reg_clk);
+                        @(negedge clk);
+                        if (low_edge == 0 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} == 5'd0)
+                            low_edge = edge_index;
+                    end
+                    if (low_edge == 0)
+                        fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d after %0d rising edges of reg_clk with reg_rst_n low",
+                            s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, ASSERT_EDGES));
+
+                    // read offered as the reset ends
+                    repeat (hold - ASSERT_EDGES) @(posedge reg_clk);
+                    #(offset_ns);
+                    s_axil_rready = 1'b1;
+                    s_axil_bready = 1'b1;
+                    reg_rst_n = 1'b1;
+                    released_edge = reg_edge;
+                    ar_start = ar_count;
+                    s_axil_araddr = command[87:80];
+                    s_axil_arvalid = 1'b1;
+                    while (s_axil_arvalid || r_count == r_base) begin
+                        @(negedge clk);
+                        if (ar_count != ar_start)
+                            s_axil_arvalid = 1'b0;
+                        if (reg_edge - released_edge > 8)
+                            fail("read offered as the register reset ended was not served");
+                    end
+                end
+                begin
+                    while (s_axil_awvalid || s_axil_wvalid) begin
+                        @(negedge clk);
+                        if (aw_count != offer_aw_start)
+                            s_axil_awvalid = 1'b0;
+                        if (w_count != offer_w_start)
+                            s_axil_wvalid = 1'b0;
+                        if (cycle - start > 200)
+                            fail("write offered at the register reset never taken");
+                    end
+                end
+            join
+            repeat (16) @(negedge clk);
+
+            taken_before = aw_edge < released_edge;
+            if (aw_cycle != w_cycle)
+                fail("write address and data taken in different cycles");
+            if (r_count != r_base + 1 || last_rdata != command[119:88] || last_rresp != 2'd0)
+                fail($sformatf("%0d read responses after the register reset, the last %08h response %0d, expected one of %08h",
+                    r_count - r_base, last_rdata, last_rresp, command[119:88]));
+            if (taken_before && b_count != b_start)
+                fail("write taken before the register reset was answered");
+            if (!taken_before && (b_count != b_start + 1 || last_bresp != 2'd0))
+                fail($sformatf("write taken after the register reset: %0d responses, the last %0d", b_count - b_start, last_bresp));
+            $display("register reset from %0d ps after a rising edge of reg_clk: outputs low after edge %0d, write taken at edge %0d, read offered at the release accepted at edge %0d after it",
+                $rtoi(offset_ns * 1000.0 + 0.5), low_edge, aw_edge - fall_edge + 1, ar_edge - released_edge + 1);
+
+            // a write taken before the reset acted holds the reset value, and is repeated
+            axi_read(command[39:32], data, response);
+            if (data != (taken_before ? {24'd0, command[143:136]} : command[31:0]))
+                fail($sformatf("register %02h holds %08h after a write taken %0s the register reset", command[39:32], data,
+                    taken_before ? "before" : "after"));
+            if (taken_before)
+                check_write(command[39:32], command[31:0], 4'hF, 2'd0);
+        end
+    endtask
+
+    /* verilator lint_on ZERODLY */
+
     // four-state check of the control outputs after reset, for Icarus
     task automatic unknown_outputs;
         reg [31:0] data;
@@ -1570,8 +1827,13 @@ module semeru_ssm_tb;
         last_activity = 0;
         activity = 0;
         activity_seen = 0;
+        reset_settle = 1'b0;
         core_release = 2'd0;
         reg_release = 2'd0;
+        core_assert = 2'd0;
+        reg_assert = 2'd0;
+        clk_rise_ns = 0.0;
+        reg_rise_ns = 0.0;
         input_count = 0;
         input_cycle = 0;
         expect_index = 0;
@@ -1670,6 +1932,7 @@ module semeru_ssm_tb;
             watchdog_limit = {6'd0, command[143:128], 10'd0};
             input_profile = command[3:0];
             output_profile = command[7:4];
+            reset_settle = command[145];
             input_random = input_random ^ {command[31:16], command[31:16]};
             output_random = output_random ^ {command[31:16], 16'h5A5A};
             segment_end = command[63:32];
@@ -1721,7 +1984,9 @@ module semeru_ssm_tb;
                         repeat (command[31:0]) @(negedge clk);
                 end
                 OP_CORE_RESET: begin
-                    if (command[144])
+                    if (command[145])
+                        core_reset_edge(command);
+                    else if (command[144])
                         core_reset_read(command);
                     else
                         core_reset(command);
@@ -1741,7 +2006,12 @@ module semeru_ssm_tb;
                     else
                         race(command);
                 end
-                OP_PENDING: pending(command);
+                OP_PENDING: begin
+                    if (command[129])
+                        register_reset_edge(command);
+                    else
+                        pending(command);
+                end
                 OP_STATS: check_stats(command);
                 OP_SPLIT: split_write(command);
                 OP_HOLD: begin

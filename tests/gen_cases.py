@@ -60,8 +60,9 @@ STATUS_PREDICTED = STATUS_TAG_ERROR | STATUS_DISCARD | STATUS_SATURATION
 
 
 class Case:
-    def __init__(self, name, input_profile=0, output_profile=0, interval_check=False, seed=1):
+    def __init__(self, name, input_profile=0, output_profile=0, interval_check=False, seed=1, reset_settle=False):
         self.name = name
+        self.reset_settle = reset_settle
         self.model = model.StreamModel()
         self.commands = []
         self.input_profile = input_profile
@@ -179,11 +180,12 @@ class Case:
         self.add(OP_STATS, arg, payload)
 
     # resets
-    # read_mask adds a STATUS read in the first cycle after the reset
-    def core_reset(self, cycles, read_mask=None):
+    # read_mask adds a STATUS read in the first cycle after the reset; between_edges drops rst_n 300 ps
+    # after a rising edge of clk with an output beat waiting
+    def core_reset(self, cycles, read_mask=None, between_edges=False):
         self.model.core_reset()
         start = self.produced()
-        arg = cycles
+        arg = cycles | ((1 << 17) if between_edges else 0)
         payload = start | (self.model.registers[REG_SEQ_LEN] << 64)
         if read_mask is not None:
             arg |= 1 << 16
@@ -214,6 +216,16 @@ class Case:
             if user == USER_SEQUENCE_START:
                 raise ValueError("no sequence start may be sent during a register reset")
             self.beat(data, user)
+
+    # register reset between clock edges while a read response is held and a write is answered
+    def register_reset_between_edges(self, cycles, held_read, write, first_read):
+        write_address, write_data = write
+        payload = write_data | (write_address << 32) | (held_read << 40)
+        payload |= self.model.registers[held_read] << 48
+        self.model.register_reset()
+        payload |= (first_read << 80) | (self.model.registers[first_read] << 88) | (cycles << 120)
+        self.add(OP_PENDING, 2 | (self.model.registers[write_address] << 8), payload)
+        self.model.write_register(write_address, write_data)
 
     # register accesses that meet
     def same_cycle(self, address, data, mask):
@@ -283,7 +295,7 @@ class Case:
         budget = chunks * CHUNK_BUDGET + self.waits + 60000
         if self.input_profile or self.output_profile:
             budget = budget * 2
-        header = [OP_HEADER, (budget >> 10) | ((1 if self.interval_check else 0) << 16),
+        header = [OP_HEADER, (budget >> 10) | ((1 if self.interval_check else 0) << 16) | ((1 if self.reset_settle else 0) << 17),
                   self.input_profile | (self.output_profile << 4) | (self.seed << 16) | (ends[0] << 32)]
         self.add(OP_END, 0, total)
         lines = [BANNER]
@@ -970,6 +982,41 @@ def register_reset():
     case.finish()
 
 
+def core_reset_between_edges():
+    rng = np.random.default_rng(1303)
+    case = Case("core_reset_edge", reset_settle=True)
+
+    # reset while the output stream drains, then a short head
+    case.head(typical_head(rng, 32))
+    case.wait_out(case.chunk_starts[-1] + 40)
+    head = typical_head(rng, 20)
+    case.set_registers(head.length, head.shifts)
+    case.core_reset(6, between_edges=True)
+    case.send(model.input_beats(head))
+    settle(case)
+    case.stats(chunks=1, handoff_valid=False)
+    case.read_status()
+    case.finish()
+
+
+def register_reset_between_edges():
+    rng = np.random.default_rng(1304)
+    case = Case("reg_reset_edge", reset_settle=True)
+
+    # reset while a head computes on its own copies of the registers
+    head = typical_head(rng, 64, Shifts(19, 11, 9, 17, 6))
+    case.head(head)
+    case.wait_out(case.chunk_starts[0] + 40)
+    case.register_reset_between_edges(6, REG_SHIFT_SCORE, (REG_SHIFT_KEY, 0x2B), REG_SEQ_LEN)
+    for address in sorted(model.REGISTER_WIDTH):
+        case.read_register(address)
+    case.head(typical_head(rng, 9))
+    case.wait_idle()
+    case.stats(chunks=3, handoff_valid=True)
+    case.read_status()
+    case.finish()
+
+
 def tags():
     rng = np.random.default_rng(909)
     case = Case("tags")
@@ -1337,6 +1384,8 @@ def main():
     flag_reg_reset()
     handoff_late()
     paced()
+    core_reset_between_edges()
+    register_reset_between_edges()
 
 
 if __name__ == "__main__":
