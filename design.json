@@ -77,7 +77,11 @@
       "+test=flag_strobe",
       "+test=flag_meet",
       "+test=flag_core_reset",
-      "+test=flag_reg_reset"
+      "+test=flag_reg_reset",
+      "+test=handoff_late",
+      "+test=paced",
+      "+test=core_reset_edge",
+      "+test=reg_reset_edge"
     ],
     "timescale": "1ns/1ps"
   },

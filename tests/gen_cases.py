@@ -60,8 +60,9 @@ STATUS_PREDICTED = STATUS_TAG_ERROR | STATUS_DISCARD | STATUS_SATURATION
 
 
 class Case:
-    def __init__(self, name, input_profile=0, output_profile=0, interval_check=False, seed=1):
+    def __init__(self, name, input_profile=0, output_profile=0, interval_check=False, seed=1, reset_settle=False):
         self.name = name
+        self.reset_settle = reset_settle
         self.model = model.StreamModel()
         self.commands = []
         self.input_profile = input_profile
@@ -122,6 +123,11 @@ class Case:
         for data, user in beats:
             self.beat(data, user)
 
+    # the last beat waits until the middle of the previous chunk's increment tiles
+    def send_late(self, beats):
+        self.add(OP_HOLD, 2, len(beats) - 1)
+        self.send(beats)
+
     def head(self, head):
         self.set_registers(head.length, head.shifts)
         self.send(model.input_beats(head))
@@ -154,9 +160,13 @@ class Case:
     def wait_status(self, value, mask):
         self.add(OP_WAIT, 8, value | (mask << 16))
 
-    def stats(self, chunks=None, handoff_valid=None, figures=False, from_output=False):
+    # intervals: chunk ends at the output that must lie exactly one chunk period apart
+    def stats(self, chunks=None, handoff_valid=None, figures=False, from_output=False, intervals=None, counted=False):
         arg = 0
         payload = 0
+        if intervals is not None:
+            arg |= 64 | (128 if counted else 0)
+            payload |= intervals << 32
         if handoff_valid is not None:
             arg |= 1 | (2 if handoff_valid else 0)
         if self.interval_check:
@@ -166,15 +176,16 @@ class Case:
         if from_output:
             arg |= 32
         if chunks is not None:
-            payload = chunks | (1 << 16)
+            payload |= chunks | (1 << 16)
         self.add(OP_STATS, arg, payload)
 
     # resets
-    # read_mask adds a STATUS read in the first cycle after the reset
-    def core_reset(self, cycles, read_mask=None):
+    # read_mask adds a STATUS read in the first cycle after the reset; between_edges drops rst_n 300 ps
+    # after a rising edge of clk with an output beat waiting
+    def core_reset(self, cycles, read_mask=None, between_edges=False):
         self.model.core_reset()
         start = self.produced()
-        arg = cycles
+        arg = cycles | ((1 << 17) if between_edges else 0)
         payload = start | (self.model.registers[REG_SEQ_LEN] << 64)
         if read_mask is not None:
             arg |= 1 << 16
@@ -205,6 +216,16 @@ class Case:
             if user == USER_SEQUENCE_START:
                 raise ValueError("no sequence start may be sent during a register reset")
             self.beat(data, user)
+
+    # register reset between clock edges while a read response is held and a write is answered
+    def register_reset_between_edges(self, cycles, held_read, write, first_read):
+        write_address, write_data = write
+        payload = write_data | (write_address << 32) | (held_read << 40)
+        payload |= self.model.registers[held_read] << 48
+        self.model.register_reset()
+        payload |= (first_read << 80) | (self.model.registers[first_read] << 88) | (cycles << 120)
+        self.add(OP_PENDING, 2 | (self.model.registers[write_address] << 8), payload)
+        self.model.write_register(write_address, write_data)
 
     # register accesses that meet
     def same_cycle(self, address, data, mask):
@@ -274,7 +295,7 @@ class Case:
         budget = chunks * CHUNK_BUDGET + self.waits + 60000
         if self.input_profile or self.output_profile:
             budget = budget * 2
-        header = [OP_HEADER, (budget >> 10) | ((1 if self.interval_check else 0) << 16),
+        header = [OP_HEADER, (budget >> 10) | ((1 if self.interval_check else 0) << 16) | ((1 if self.reset_settle else 0) << 17),
                   self.input_profile | (self.output_profile << 4) | (self.seed << 16) | (ends[0] << 32)]
         self.add(OP_END, 0, total)
         lines = [BANNER]
@@ -570,6 +591,31 @@ def workload():
     case.finish()
 
 
+def handoff_late():
+    rng = np.random.default_rng(1301)
+    case = Case("handoff_late")
+
+    # the second chunk completes half way through the first chunk's increment tiles, still in time
+    # for a back-to-back start
+    head = typical_head(rng, 64)
+    case.set_registers(head.length, head.shifts)
+    case.send_late(model.input_beats(head))
+    settle(case)
+    case.stats(chunks=2, handoff_valid=True, intervals=1, counted=True)
+    case.read_status()
+    case.finish()
+
+
+def paced():
+    rng = np.random.default_rng(1302)
+    case = Case("paced", input_profile=3)
+    case.head(typical_head(rng, 192))
+    settle(case)
+    case.stats(chunks=6, handoff_valid=True, intervals=5, counted=True)
+    case.read_status()
+    case.finish()
+
+
 def stalls(seed, input_profile, output_profile, lengths):
     rng = np.random.default_rng(200 + seed)
     case = Case("stalls_%d" % seed, input_profile, output_profile, seed=seed)
@@ -666,14 +712,14 @@ def starve():
     beats = model.input_beats(head)
     case.set_registers(head.length, head.shifts)
     case.send(beats[:388])
-    case.wait_idle()
+    settle(case)
     case.wait(600)
     case.send(beats[388:388 + 40])
     case.wait(2500)
     case.send(beats[388 + 40:388 + 300])
     case.wait(1500)
     case.send(beats[388 + 300:])
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=2, handoff_valid=False)
 
     # a one-token chunk arriving late, so it computes as soon as its beats are in
@@ -681,14 +727,14 @@ def starve():
     beats = model.input_beats(head)
     case.set_registers(head.length, head.shifts)
     case.send(beats[:388])
-    case.wait_idle()
+    settle(case)
     case.send(beats[388:])
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=4, handoff_valid=False)
 
     # input ready in time
     case.head(typical_head(rng, 70))
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=7, handoff_valid=True)
 
     # output held long enough to saturate CHUNK_CYCLES, then held with only the last beats left
@@ -932,6 +978,41 @@ def register_reset():
     case.head(typical_head(rng, 33))
     case.wait_idle()
     case.stats(chunks=6, handoff_valid=True)
+    case.read_status()
+    case.finish()
+
+
+def core_reset_between_edges():
+    rng = np.random.default_rng(1303)
+    case = Case("core_reset_edge", reset_settle=True)
+
+    # reset while the output stream drains, then a short head
+    case.head(typical_head(rng, 32))
+    case.wait_out(case.chunk_starts[-1] + 40)
+    head = typical_head(rng, 20)
+    case.set_registers(head.length, head.shifts)
+    case.core_reset(6, between_edges=True)
+    case.send(model.input_beats(head))
+    settle(case)
+    case.stats(chunks=1, handoff_valid=False)
+    case.read_status()
+    case.finish()
+
+
+def register_reset_between_edges():
+    rng = np.random.default_rng(1304)
+    case = Case("reg_reset_edge", reset_settle=True)
+
+    # reset while a head computes on its own copies of the registers
+    head = typical_head(rng, 64, Shifts(19, 11, 9, 17, 6))
+    case.head(head)
+    case.wait_out(case.chunk_starts[0] + 40)
+    case.register_reset_between_edges(6, REG_SHIFT_SCORE, (REG_SHIFT_KEY, 0x2B), REG_SEQ_LEN)
+    for address in sorted(model.REGISTER_WIDTH):
+        case.read_register(address)
+    case.head(typical_head(rng, 9))
+    case.wait_idle()
+    case.stats(chunks=3, handoff_valid=True)
     case.read_status()
     case.finish()
 
@@ -1301,6 +1382,10 @@ def main():
     flag_meet()
     flag_core_reset()
     flag_reg_reset()
+    handoff_late()
+    paced()
+    core_reset_between_edges()
+    register_reset_between_edges()
 
 
 if __name__ == "__main__":
