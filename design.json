@@ -57,27 +57,12 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
-      "+test=stalls +seed=3",
       "+test=heads",
       "+test=saturate",
       "+test=starve",
       "+test=regs",
       "+test=stats",
-      "+test=core_reset",
-      "+test=reg_reset",
       "+test=tags",
-      "+test=flag_score",
-      "+test=flag_key",
-      "+test=flag_state",
-      "+test=flag_carry",
-      "+test=flag_out",
-      "+test=flag_update",
-      "+test=flag_quiet",
-      "+test=flag_strobe",
-      "+test=flag_meet",
-      "+test=flag_core_reset",
-      "+test=flag_reg_reset",
       "+test=handoff_late",
       "+test=paced",
       "+test=core_reset_edge",

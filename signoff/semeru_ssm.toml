@@ -47,3 +47,11 @@ reason = "lockup latch where a scan chain passes from reg_clk to clk"
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "registers are word aligned and at most 16 bits wide, so the byte offset and the upper data bytes are not read"
+
+# the bench's runs beyond the twelve of the design file: two more stall seeds, the resets in mid-traffic
+# with a waiting transfer, and the saturation flags
+[[extra_bench]]
+top = "semeru_ssm_tb"
+files = ["tb/semeru_ssm_tb.v"]
+plusargs = ["+test=stalls +seed=2", "+test=stalls +seed=3", "+test=core_reset", "+test=reg_reset", "+test=flag_score", "+test=flag_key", "+test=flag_state", "+test=flag_carry", "+test=flag_out", "+test=flag_update", "+test=flag_quiet", "+test=flag_strobe", "+test=flag_meet", "+test=flag_core_reset", "+test=flag_reg_reset"]
+timescale = "1ns/1ps"
