@@ -38,8 +38,11 @@ module semeru_ssm_tb;
     localparam CORE_RELEASE_EDGES = 3;
     localparam REG_RELEASE_EDGES = 4;
 
-    // rising edges from a reset's assertion after which its port may no longer answer
-    localparam ASSERT_EDGES = 3;
+    // A domain enters reset at the second rising edge of its clock after its reset falls, or at the third
+    // when the reset falls within SETUP_WINDOW_NS of the first. A transfer can complete up to that edge.
+    localparam ENTRY_EDGES = 2;
+    localparam LATE_ENTRY_EDGES = ENTRY_EDGES + 1;
+    localparam real SETUP_WINDOW_NS = 0.100;
 
     // port outputs change no later than this after a rising edge of their clock
     localparam real EDGE_WINDOW_NS = 0.150;
@@ -149,17 +152,21 @@ module semeru_ssm_tb;
     reg          done;
     reg          x_check;
 
-    // reset windows. With settling resets a port may go on answering for up to ASSERT_EDGES rising
-    // edges of its clock after its reset falls, and its outputs change only just after those edges.
-    reg          reset_settle;
+    // reset windows, counted in rising edges of each domain's clock with its reset low or high
     reg  [1:0]   core_release;
     reg  [1:0]   reg_release;
     reg  [1:0]   core_assert;
     reg  [1:0]   reg_assert;
+    reg          core_late;
+    reg          reg_late;
     real         clk_rise_ns;
     real         reg_rise_ns;
-    wire         core_in_reset = rst_n ? core_release < 2'd2 : !reset_settle || core_assert == ASSERT_EDGES;
-    wire         reg_in_reset = reg_rst_n ? reg_release < 2'd2 : !reset_settle || reg_assert == ASSERT_EDGES;
+    real         core_fall_ns;
+    real         reg_fall_ns;
+    wire [1:0]   core_entry = core_late ? LATE_ENTRY_EDGES : ENTRY_EDGES;
+    wire [1:0]   reg_entry = reg_late ? LATE_ENTRY_EDGES : ENTRY_EDGES;
+    wire         core_in_reset = rst_n ? core_release < 2'd2 : core_assert >= core_entry;
+    wire         reg_in_reset = reg_rst_n ? reg_release < 2'd2 : reg_assert >= reg_entry;
 
     // stream monitors
     reg  [31:0]  input_count;
@@ -272,10 +279,13 @@ module semeru_ssm_tb;
             core_release <= core_release + 2'd1;
         if (rst_n)
             core_assert <= 2'd0;
-        else if (core_assert != ASSERT_EDGES)
+        else if (core_assert != LATE_ENTRY_EDGES)
             core_assert <= core_assert + 2'd1;
+        if (!rst_n && core_assert == 2'd0)
+            core_late <= clk_rise_ns - core_fall_ns < SETUP_WINDOW_NS;
 
-        if (jump_request != jump_done) begin
+        // beats sent up to the edge at which the core enters reset still belong to the cut segment
+        if (jump_request != jump_done && core_in_reset) begin
             expect_index <= jump_start;
             segment_end <= jump_end;
             interval_valid <= 1'b0;
@@ -292,7 +302,7 @@ module semeru_ssm_tb;
                 input_cycle <= cycle;
             end
 
-            if (output_held && rst_n && core_release == 2'd3) begin
+            if (output_held && !core_in_reset) begin
                 if (!m_axis_tvalid || {m_axis_tlast, m_axis_tuser, m_axis_tdata} != output_held_beat)
                     fail("output beat changed or withdrawn before it was accepted");
             end
@@ -363,8 +373,10 @@ module semeru_ssm_tb;
             reg_release <= reg_release + 2'd1;
         if (reg_rst_n)
             reg_assert <= 2'd0;
-        else if (reg_assert != ASSERT_EDGES)
+        else if (reg_assert != LATE_ENTRY_EDGES)
             reg_assert <= reg_assert + 2'd1;
+        if (!reg_rst_n && reg_assert == 2'd0)
+            reg_late <= reg_rise_ns - reg_fall_ns < SETUP_WINDOW_NS;
 
         if (checking) begin
             if (reg_in_reset && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid))
@@ -409,25 +421,31 @@ module semeru_ssm_tb;
                 last_rresp <= s_axil_rresp;
             end
 
-            if (b_held && reg_rst_n && !s_axil_bvalid)
+            if (b_held && !reg_in_reset && !s_axil_bvalid)
                 fail("write response withdrawn before it was accepted");
-            if (r_held && reg_rst_n && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held_beat))
+            if (r_held && !reg_in_reset && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} != r_held_beat))
                 fail("read response changed before it was accepted");
-            b_held <= s_axil_bvalid && !s_axil_bready && reg_rst_n;
-            r_held <= s_axil_rvalid && !s_axil_rready && reg_rst_n;
+            b_held <= s_axil_bvalid && !s_axil_bready && !reg_in_reset;
+            r_held <= s_axil_rvalid && !s_axil_rready && !reg_in_reset;
             r_held_beat <= {s_axil_rresp, s_axil_rdata};
         end
     end
 
+    always @(negedge rst_n)
+        core_fall_ns = $realtime;
+
+    always @(negedge reg_rst_n)
+        reg_fall_ns = $realtime;
+
     // port outputs against their clock edges
     always @(s_axis_tready or m_axis_tvalid) begin
-        if (checking && reset_settle && $realtime - clk_rise_ns > EDGE_WINDOW_NS)
+        if (checking && $realtime - clk_rise_ns > EDGE_WINDOW_NS)
             fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d changed %0d ps after a rising edge of clk",
                 s_axis_tready, m_axis_tvalid, $rtoi(($realtime - clk_rise_ns) * 1000.0 + 0.5)));
     end
 
     always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid) begin
-        if (checking && reset_settle && $realtime - reg_rise_ns > EDGE_WINDOW_NS)
+        if (checking && $realtime - reg_rise_ns > EDGE_WINDOW_NS)
             fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d changed %0d ps after a rising edge of reg_clk",
                 s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid,
                 $rtoi(($realtime - reg_rise_ns) * 1000.0 + 0.5)));
@@ -580,7 +598,21 @@ module semeru_ssm_tb;
         end
     endtask
 
-    // core reset with the next beat waiting at the port and register reads going on
+    // beat offered on the falling edge of clk after the core enters reset
+    task automatic offer_in_reset(input [159:0] beat);
+        begin
+            while (!core_in_reset)
+                @(negedge clk);
+            if (rst_n)
+                fail("core reset released before the waiting beat was offered");
+            s_axis_tdata = beat[127:0];
+            s_axis_tuser = beat[131:128];
+            s_axis_tvalid = 1'b1;
+        end
+    endtask
+
+    // Core reset with register reads going on and the next beat waiting at the port. The beat is offered
+    // once the core is in reset, since one taken at the two edges before would be lost to the reset.
     task automatic core_reset(input [159:0] command);
         reg [159:0] beat;
         reg [31:0] start;
@@ -596,9 +628,6 @@ module semeru_ssm_tb;
             jump_request = !jump_request;
             if (beat[159:156] != OP_BEAT)
                 fail("case file: a core reset must be followed by a beat");
-            s_axis_tdata = beat[127:0];
-            s_axis_tuser = beat[131:128];
-            s_axis_tvalid = 1'b1;
             start = input_count;
             released = 0;
             fork
@@ -614,6 +643,7 @@ module semeru_ssm_tb;
                     check_read(8'h0C, command[95:64], 32'hFFFFFFFF, 2'd0);
                 end
                 begin
+                    offer_in_reset(beat);
                     while (input_count == start) begin
                         @(negedge clk);
                         if (rst_n && cycle - released > 8)
@@ -630,13 +660,16 @@ module semeru_ssm_tb;
         end
     endtask
 
-    // register reset with a read and a write waiting at the port and the input stream going on
+    // Register reset with the input stream going on and a read and a write waiting at the port. They are
+    // offered once the register domain is in reset, since a request taken at the two edges before would get
+    // no response.
     task automatic register_reset(input [159:0] command);
         reg [31:0] ar_start;
         reg [31:0] aw_start;
         reg [31:0] w_start;
         reg [31:0] b_start;
         reg [31:0] r_start;
+        reg [31:0] fell;
         reg [31:0] released;
         reg [31:0] released_edge;
         reg [31:0] probe_mask;
@@ -658,22 +691,28 @@ module semeru_ssm_tb;
                     @(negedge clk);
             end
             reg_rst_n = 1'b0;
+            fell = cycle;
             ar_start = ar_count;
             aw_start = aw_count;
             w_start = w_count;
             b_start = b_count;
             r_start = r_count;
-            s_axil_araddr = command[103:96];
-            s_axil_arvalid = 1'b1;
-            s_axil_awaddr = command[111:104];
-            s_axil_awvalid = 1'b1;
-            s_axil_wdata = command[63:32];
-            s_axil_wstrb = 4'hF;
-            s_axil_wvalid = 1'b1;
             released = 0;
             fork
                 begin
-                    repeat (2 * hold) @(negedge clk);
+                    while (!reg_in_reset)
+                        @(negedge clk);
+                    s_axil_araddr = command[103:96];
+                    s_axil_arvalid = 1'b1;
+                    s_axil_awaddr = command[111:104];
+                    s_axil_awvalid = 1'b1;
+                    s_axil_wdata = command[63:32];
+                    s_axil_wstrb = 4'hF;
+                    s_axil_wvalid = 1'b1;
+                    if (cycle >= fell + 2 * hold)
+                        fail("case file: register reset too short to offer the waiting read and write");
+                    while (cycle < fell + 2 * hold)
+                        @(negedge clk);
                     if (b_count != b_start)
                         fail("write response given during register reset");
                     s_axil_bready = 1'b1;
@@ -1264,8 +1303,10 @@ module semeru_ssm_tb;
         end
     endtask
 
-    // core reset with a STATUS read at the third clk edge after the release, the first at which a transfer
+    // Core reset with a STATUS read at the third clk edge after the release, the first at which a transfer
     // can complete. The release moves by a cycle where needed so that this edge is also a reg_clk edge.
+    // The read during the reset and the waiting beat are offered once the core is in reset, so that the
+    // read is taken after the core's registers have reset and the beat is not lost to the reset.
     task automatic core_reset_read(input [159:0] command);
         reg [159:0] beat;
         reg [31:0] start;
@@ -1287,9 +1328,6 @@ module semeru_ssm_tb;
             jump_start = command[31:0];
             jump_end = command[63:32];
             jump_request = !jump_request;
-            s_axis_tdata = beat[127:0];
-            s_axis_tuser = beat[131:128];
-            s_axis_tvalid = 1'b1;
             start = input_count;
             fork
                 begin
@@ -1298,6 +1336,8 @@ module semeru_ssm_tb;
                     rst_n = 1'b1;
                 end
                 begin
+                    while (!core_in_reset)
+                        @(negedge clk);
                     check_read(REG_STATUS, 32'd0, 32'h3FF, 2'd0);
                     read_at(REG_STATUS, read_edge, data);
                     if ((data & mask) != command[105:96])
@@ -1305,6 +1345,7 @@ module semeru_ssm_tb;
                             data, command[105:96], mask));
                 end
                 begin
+                    offer_in_reset(beat);
                     while (input_count == start) begin
                         @(negedge clk);
                         if (rst_n && cycle - released > 8)
@@ -1555,7 +1596,7 @@ module semeru_ssm_tb;
             if (beat[159:156] != OP_BEAT)
                 fail("case file: a core reset must be followed by a beat");
             hold = {16'd0, command[143:128]};
-            if (hold <= ASSERT_EDGES)
+            if (hold <= LATE_ENTRY_EDGES)
                 fail("case file: a core reset between clock edges is held longer");
 
             // output beat waiting with the input ready
@@ -1588,22 +1629,22 @@ module semeru_ssm_tb;
                     s_axis_tready, m_axis_tvalid));
 
             low_edge = 0;
-            for (edge_index = 1; edge_index <= ASSERT_EDGES; edge_index = edge_index + 1) begin
+            for (edge_index = 1; edge_index <= LATE_ENTRY_EDGES; edge_index = edge_index + 1) begin
                 @(posedge clk);
                 @(negedge clk);
                 if (low_edge == 0 && !s_axis_tready && !m_axis_tvalid)
                     low_edge = edge_index;
             end
-            if (low_edge == 0)
-                fail($sformatf("s_axis_tready %0d m_axis_tvalid %0d after %0d rising edges of clk with rst_n low",
-                    s_axis_tready, m_axis_tvalid, ASSERT_EDGES));
+            if (low_edge != core_entry)
+                fail($sformatf("s_axis_tready and m_axis_tvalid low from rising edge %0d of clk with rst_n low, expected %0d",
+                    low_edge, core_entry));
 
             // next head's first beat waits for the release
             s_axis_tdata = beat[127:0];
             s_axis_tuser = beat[131:128];
             s_axis_tvalid = 1'b1;
             start = input_count;
-            repeat (hold - ASSERT_EDGES) @(posedge clk);
+            repeat (hold - LATE_ENTRY_EDGES) @(posedge clk);
             #(0.3);
             rst_n = 1'b1;
             released = cycle;
@@ -1614,14 +1655,17 @@ module semeru_ssm_tb;
             end
             s_axis_tvalid = 1'b0;
             output_hold = 1'b0;
+            if (input_cycle - released != CORE_RELEASE_EDGES - 1)
+                fail($sformatf("beat waiting at the end of a core reset accepted at clk edge %0d after the release, expected %0d",
+                    input_cycle - released + 1, CORE_RELEASE_EDGES));
             $display("core reset of %0d cycles from 300 ps after a rising edge of clk: outputs low after edge %0d, waiting beat accepted at clk edge %0d after the release",
                 hold, low_edge, input_cycle - released + 1);
         end
     endtask
 
     // Register reset midway between clk's falling and rising edges in a reg_clk cycle in which AWREADY and
-    // WREADY answer a write, while a read response is held with RREADY low. The write is either taken
-    // before the reset acts, and then overwritten, or taken after the release like the read offered then.
+    // WREADY answer a write, while a read response is held with RREADY low. The write is taken at the next
+    // reg_clk edge, before the domain enters reset, gets no response and is overwritten by the reset value.
     task automatic register_reset_edge(input [159:0] command);
         reg [4:0] sampled;
         reg [31:0] start;
@@ -1632,14 +1676,13 @@ module semeru_ssm_tb;
         reg [31:0] released_edge;
         reg [31:0] data;
         reg [1:0] response;
-        reg taken_before;
         real offset_ns;
         integer hold;
         integer low_edge;
         integer edge_index;
         begin
             hold = {24'd0, command[127:120]};
-            if (hold <= ASSERT_EDGES)
+            if (hold <= LATE_ENTRY_EDGES)
                 fail("case file: a register reset between clock edges is held longer");
             offset_ns = 0.75 * period_ns;
 
@@ -1691,18 +1734,18 @@ module semeru_ssm_tb;
                             s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
 
                     low_edge = 0;
-                    for (edge_index = 1; edge_index <= ASSERT_EDGES; edge_index = edge_index + 1) begin
+                    for (edge_index = 1; edge_index <= LATE_ENTRY_EDGES; edge_index = edge_index + 1) begin
                         @(posedge reg_clk);
                         @(negedge clk);
                         if (low_edge == 0 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} == 5'd0)
                             low_edge = edge_index;
                     end
-                    if (low_edge == 0)
-                        fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d after %0d rising edges of reg_clk with reg_rst_n low",
-                            s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid, ASSERT_EDGES));
+                    if (low_edge != reg_entry)
+                        fail($sformatf("register port readies and valids low from rising edge %0d of reg_clk with reg_rst_n low, expected %0d",
+                            low_edge, reg_entry));
 
                     // read offered as the reset ends
-                    repeat (hold - ASSERT_EDGES) @(posedge reg_clk);
+                    repeat (hold - LATE_ENTRY_EDGES) @(posedge reg_clk);
                     #(offset_ns);
                     s_axil_rready = 1'b1;
                     s_axil_bready = 1'b1;
@@ -1733,26 +1776,27 @@ module semeru_ssm_tb;
             join
             repeat (16) @(negedge clk);
 
-            taken_before = aw_edge < released_edge;
             if (aw_cycle != w_cycle)
                 fail("write address and data taken in different cycles");
+            if (aw_edge != fall_edge)
+                fail($sformatf("write taken at reg_clk edge %0d after reg_rst_n fell, expected 1", aw_edge - fall_edge + 1));
+            if (b_count != b_start)
+                fail("write taken before the register reset was answered");
             if (r_count != r_base + 1 || last_rdata != command[119:88] || last_rresp != 2'd0)
                 fail($sformatf("%0d read responses after the register reset, the last %08h response %0d, expected one of %08h",
                     r_count - r_base, last_rdata, last_rresp, command[119:88]));
-            if (taken_before && b_count != b_start)
-                fail("write taken before the register reset was answered");
-            if (!taken_before && (b_count != b_start + 1 || last_bresp != 2'd0))
-                fail($sformatf("write taken after the register reset: %0d responses, the last %0d", b_count - b_start, last_bresp));
+            if (ar_edge - released_edge != REG_RELEASE_EDGES - 1)
+                fail($sformatf("read offered at the end of a register reset accepted at reg_clk edge %0d after the release, expected %0d",
+                    ar_edge - released_edge + 1, REG_RELEASE_EDGES));
             $display("register reset from %0d ps after a rising edge of reg_clk: outputs low after edge %0d, write taken at edge %0d, read offered at the release accepted at edge %0d after it",
                 $rtoi(offset_ns * 1000.0 + 0.5), low_edge, aw_edge - fall_edge + 1, ar_edge - released_edge + 1);
 
-            // a write taken before the reset acted holds the reset value, and is repeated
+            // the write holds the reset value, and is repeated
             axi_read(command[39:32], data, response);
-            if (data != (taken_before ? {24'd0, command[143:136]} : command[31:0]))
-                fail($sformatf("register %02h holds %08h after a write taken %0s the register reset", command[39:32], data,
-                    taken_before ? "before" : "after"));
-            if (taken_before)
-                check_write(command[39:32], command[31:0], 4'hF, 2'd0);
+            if (data != {24'd0, command[143:136]})
+                fail($sformatf("register %02h holds %08h after a write taken before the register reset, expected %08h",
+                    command[39:32], data, command[143:136]));
+            check_write(command[39:32], command[31:0], 4'hF, 2'd0);
         end
     endtask
 
@@ -1827,13 +1871,16 @@ module semeru_ssm_tb;
         last_activity = 0;
         activity = 0;
         activity_seen = 0;
-        reset_settle = 1'b0;
         core_release = 2'd0;
         reg_release = 2'd0;
         core_assert = 2'd0;
         reg_assert = 2'd0;
+        core_late = 1'b0;
+        reg_late = 1'b0;
         clk_rise_ns = 0.0;
         reg_rise_ns = 0.0;
+        core_fall_ns = 0.0;
+        reg_fall_ns = 0.0;
         input_count = 0;
         input_cycle = 0;
         expect_index = 0;
@@ -1932,7 +1979,6 @@ module semeru_ssm_tb;
             watchdog_limit = {6'd0, command[143:128], 10'd0};
             input_profile = command[3:0];
             output_profile = command[7:4];
-            reset_settle = command[145];
             input_random = input_random ^ {command[31:16], command[31:16]};
             output_random = output_random ^ {command[31:16], 16'h5A5A};
             segment_end = command[63:32];
