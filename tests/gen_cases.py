@@ -1099,7 +1099,7 @@ def unknown_outputs():
     rng = np.random.default_rng(1010)
     case = Case("xreset")
     case.head(typical_head(rng, 9))
-    case.wait_idle()
+    settle(case)
     case.stats(chunks=1, handoff_valid=False)
     case.read_status()
     case.finish()
