@@ -60,9 +60,8 @@ STATUS_PREDICTED = STATUS_TAG_ERROR | STATUS_DISCARD | STATUS_SATURATION
 
 
 class Case:
-    def __init__(self, name, input_profile=0, output_profile=0, interval_check=False, seed=1, reset_settle=False):
+    def __init__(self, name, input_profile=0, output_profile=0, interval_check=False, seed=1):
         self.name = name
-        self.reset_settle = reset_settle
         self.model = model.StreamModel()
         self.commands = []
         self.input_profile = input_profile
@@ -295,7 +294,7 @@ class Case:
         budget = chunks * CHUNK_BUDGET + self.waits + 60000
         if self.input_profile or self.output_profile:
             budget = budget * 2
-        header = [OP_HEADER, (budget >> 10) | ((1 if self.interval_check else 0) << 16) | ((1 if self.reset_settle else 0) << 17),
+        header = [OP_HEADER, (budget >> 10) | ((1 if self.interval_check else 0) << 16),
                   self.input_profile | (self.output_profile << 4) | (self.seed << 16) | (ends[0] << 32)]
         self.add(OP_END, 0, total)
         lines = [BANNER]
@@ -984,7 +983,7 @@ def register_reset():
 
 def core_reset_between_edges():
     rng = np.random.default_rng(1303)
-    case = Case("core_reset_edge", reset_settle=True)
+    case = Case("core_reset_edge")
 
     # reset while the output stream drains, then a short head
     case.head(typical_head(rng, 32))
@@ -1001,7 +1000,7 @@ def core_reset_between_edges():
 
 def register_reset_between_edges():
     rng = np.random.default_rng(1304)
-    case = Case("reg_reset_edge", reset_settle=True)
+    case = Case("reg_reset_edge")
 
     # reset while a head computes on its own copies of the registers
     head = typical_head(rng, 64, Shifts(19, 11, 9, 17, 6))
