@@ -922,13 +922,15 @@ def core_reset():
     case.beat(random_data(rng), 1)
     case.read_status()
 
-    # reset while the first chunk of P drains, with Q's start waiting at the port
+    # Reset while the first chunk of P drains, with Q's start waiting at the port. Its output leaves in
+    # bursts of 8 beats, and the reset falls 3 beats before the end of one, so that 2 beats leave at the
+    # edges before the core enters reset and the third is withdrawn.
     case.head(typical_head(rng, 64))
     first = case.chunk_starts[0]
-    case.wait_out(first + 40)
     head = typical_head(rng, 20)
     case.set_registers(head.length, head.shifts)
     beats = model.input_beats(head)
+    case.wait_out(first + 37)
     case.core_reset(12)
     case.send(beats)
     for address in (REG_CHUNK_CYCLES, REG_HANDOFF_CYCLES, REG_CHUNKS):
