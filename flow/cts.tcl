@@ -249,6 +249,107 @@ foreach sram $srams {
 puts "SRAM clock pins on chains of $links links"
 detailed_placement
 
+# late branches shortened
+# The builder delays some gated branches with chains of its own buffers and still brings their registers
+# in up to 50 ps after the others (the output stream's port registers in one build), and the balancing
+# below only delays early groups. A builder delay buffer whose every register comes more than 15 ps after
+# a high quantile of the groups is taken out, the deepest first, and the balancing adds back what a group
+# then lacks.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm Y]
+    }
+    if {$output eq "NULL" || [[$inst getMaster] isBlock]} {
+      lappend sinks $iterm
+    } else {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc cells_below {net} {
+  set cells {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin {GCLK Y} {
+      set output [$inst findITerm $pin]
+      if {$output ne "NULL"} {
+        lappend cells [$inst getName] {*}[cells_below [$output getNet]]
+        break
+      }
+    }
+  }
+  return $cells
+}
+
+proc bypass {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc leaf_target {} {
+  set groups {}
+  foreach iterm [clock_pins clk] {
+    dict lappend groups [[[driver_of [$iterm getNet]] getInst] getName] $iterm
+  }
+  set means [lsort -real [lmap {driver iterms} $groups {mean [lmap iterm $iterms {arrival $iterm}]}]]
+  return [lindex $means [expr {int(0.9 * [llength $means])}]]
+}
+
+set bypassed 0
+for {set round 0} {$round < 4} {incr round} {
+  update_timing
+  set late_bound [expr {[leaf_target] + 15.0}]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^delaybuf_[0-9]+_clk$} [$inst getName]]} {
+      continue
+    }
+    set sinks [clock_sinks [[$inst findITerm Y] getNet]]
+    if {[llength $sinks] && [tcl::mathfunc::min {*}[lmap iterm $sinks {arrival $iterm}]] > $late_bound} {
+      dict set candidates [$inst getName] $sinks
+    }
+  }
+  set deepest {}
+  dict for {name sinks} $candidates {
+    set below [cells_below [[[$block findInst $name] findITerm Y] getNet]]
+    if {![llength [lmap other [dict keys $candidates] {expr {$other in $below ? $other : [continue]}}]]} {
+      lappend deepest $name
+    }
+  }
+  foreach name $deepest {
+    bypass [$block findInst $name]
+  }
+  set removed [llength $deepest]
+  puts "late branches round $round: $removed builder delay buffers taken out"
+  incr bypassed $removed
+  if {!$removed} {
+    break
+  }
+}
+detailed_placement
+puts "late branches: $bypassed builder delay buffers taken out"
+report_arrivals clk [clock_pins clk]
+
 # leaf groups balanced
 # The builder's macro tree gives the clock gates arrivals that only roughly offset their own trees, so the
 # registers behind each leaf driver spread over about 70 ps. Every leaf group that comes early against a
