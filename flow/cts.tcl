@@ -257,6 +257,9 @@ detailed_placement
 # then lacks.
 proc clock_sinks {net} {
   set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -277,6 +280,9 @@ proc clock_sinks {net} {
 
 proc cells_below {net} {
   set cells {}
+  if {$net eq "NULL"} {
+    return $cells
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
@@ -309,7 +315,10 @@ proc bypass {inst} {
 proc leaf_target {} {
   set groups {}
   foreach iterm [clock_pins clk] {
-    dict lappend groups [[[driver_of [$iterm getNet]] getInst] getName] $iterm
+    set driver [driver_of [$iterm getNet]]
+    if {$driver ne "NULL"} {
+      dict lappend groups [[$driver getInst] getName] $iterm
+    }
   }
   set means [lsort -real [lmap {driver iterms} $groups {mean [lmap iterm $iterms {arrival $iterm}]}]]
   return [lindex $means [expr {int(0.9 * [llength $means])}]]
