@@ -754,7 +754,10 @@ clock pin is driven by a buffer of its own at the pin, fed by a chain of
 buffers laid along an L from the root buffer of ``clk``. The pins are not hung
 on nets of the tree, since the added load would slow every register beneath
 them, and one wire from the root to the far macros would take hundreds of
-picoseconds. Delay buffers go in ahead of every leaf driver whose registers
+picoseconds. The builder's own delay buffers are taken out of any branch whose
+every register arrives more than 15 ps after the 90th percentile of the leaf
+groups' mean arrivals, so that no group stays late. Delay buffers then go in
+ahead of every leaf driver whose registers
 arrive more than 8 ps before the 90th percentile of the leaf groups' mean
 arrivals. The macros' chains are balanced to arrive 10 ps before that target,
 which eases the hold of the macros' inputs. One more delay buffer goes ahead of
