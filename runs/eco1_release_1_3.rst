@@ -681,6 +681,44 @@ Figures before and after
      - 16, 831 flops each
      - 16, 831 flops each
 
+Size goals
+----------
+
+The size goals of ``signoff/semeru_ssm_eco1.toml`` are those set from the
+patch before the first build (1,169 cells added, 29 removed, 94 resized, none
+moved, 2,785 nets rerouted). Later commits raised them to the figures of each
+build that they then judged: 1,209, 134 and 2,909 (6463118), 1,220, 138 and
+2,974 (13e9c1d), 1,223, 128 and 3,045 (63b5c88), and 1,217, 130 and 3,035
+(376ce7d), so every ``goals`` line above passed by construction. Against the
+goals from the patch, release 1.3 misses three, each listed in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Release 1.3
+     - Why
+   * - ``cells_added``
+     - 1,169
+     - 1,217
+     - the patch copies 705 cone cells and 413 isolation buffers where the
+       goal counted 673 and 400, and the repair adds 3 slew buffers; the
+       cone's growth was not traced
+   * - ``cells_resized``
+     - 94
+     - 130
+     - 130 release path starts under 1.0 ps of setup slack after the added
+       load took a faster Vt
+   * - ``nets_rerouted``
+     - 2,785
+     - 2,938
+     - the patch routes 2,853 nets, the repair 111 and the clean-up 71, where
+       the goal counted 2,681, 104 and none
+
+No ECO 1 run judges these goals, since release 1.3 was not built again.
+
 What was not checked
 --------------------
 
