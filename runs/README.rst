@@ -561,8 +561,36 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 24,795
+   * - `release_1_4`_
+     - 2
+     - clock tree, repaired RTL, builder's late branch kept (first build, stopped at global route)
+     - -93.9 (before repair)
+     - -33,242
+     - 
+     - not estimated
+     - 
+     - 
+   * - `release_1_4`_
+     - 2
+     - clock tree with late branches shortened, after repair
+     - +0.3
+     - 0
+     - +5.0 (flow margin), 1,086 hold buffers
+     - not estimated
+     - 
+     - 25,065
+   * - `release_1_4`_
+     - 2
+     - global route with repair
+     - +0.1
+     - 0
+     - +10.0 (flow margin), 1,809 hold buffers in all
+     - 0
+     - 
+     - 
 
 .. _first_synthesis: first_synthesis.rst
+.. _release_1_4: release_1_4.rst
 .. _eco_route_trace: eco_route_trace.rst
 .. _eco1_release_1_3: eco1_release_1_3.rst
 .. _placement_four_columns: placement_four_columns.rst

@@ -1,0 +1,100 @@
+Release 1.4: input writes and reset edges repaired
+==================================================
+
+Release 1.4 is a new run to GDS from the RTL. The RTL now holds ECO 1's
+saturation flags, which release 1.3 carried only as a patch, and two repairs:
+the input's buffer writes are no longer locked out of the Q and V macros for
+a whole phase, and both resets enter their domains on clock edges. All runs
+below used the flow's 13 threads, from an empty build folder.
+
+Input writes locked out of the V macro
+--------------------------------------
+
+Compute read the V macro in every cycle of the intra and increment tiles, and
+Q in every cycle of the score tiles. The wrapper gives a compute read the
+single port first, so an input write could wait a whole phase, and
+``ssm_in_stream`` marked a half full only when the chunk's last V write was
+granted. The bench runs written for the two cases failed on the RTL before
+the repair (commit d071ac5)::
+
+    handoff_late  handoff 19, not counted (HANDOFF_VALID 0), last beats 10,780 apart at four columns, 21,532 at two
+    paced         chunks 13,759 cycles apart at four columns (k = 24), 27,611 at two (k = 49)
+
+The Q and V words now hold eight features of two tokens, the even token in
+bits 63:0 and the odd one in bits 127:64. The input keeps the four beats of an
+even token in a pair register (512 flops) and writes two words for each beat of
+the odd token, or of a last token that is even. The score tiles read Q on even
+lanes only, one read feeding two row lanes, and the intra and increment tiles
+read V on even steps only, the odd step's features kept from the same read. K
+keeps one token a word. A write now waits at most six cycles for its port at
+four columns, three at two and one cycle for V (*Semeru-SSM ports and
+registers*, Input stream); the bench saw 5, 5 and 1 at four columns.
+
+Reset outputs between clock edges
+---------------------------------
+
+``ssm_reset_sync`` cleared both flops on the falling reset, and
+``m_axis_tvalid``, ``s_axis_tready`` and the AXI4-Lite readies and valids
+follow the synchronized reset through gates, so they fell a few gate delays
+after the port, between clock edges and on an untimed arc. The runs
+``core_reset_edge`` and ``reg_reset_edge`` saw them change 300 ps and 707 ps
+after the clock edge. Both flops are now clocked with no asynchronous clear,
+so each domain enters reset at the second edge after its port falls and its
+outputs change only at edges. Scan leaves the four synchronizer flops out,
+found by name; synthesis names each second stage after the reset net that it
+drives (``reset_n_reg``, ``reg_reset_n_reg``), so the scan stage stops unless
+it finds all four.
+
+Bench and function checks
+-------------------------
+
+``make bench`` passed its 27 runs at two columns (58.3 s) and ``make
+bench-cols4`` at four (27.2 s); ``make bench-icarus-reset`` and ``make
+bench-negative`` passed. The six older reset runs counted a domain as in reset
+from the edge at which its port was low; they now follow the specification's
+edges, and the stricter bench fails copies of the RTL whose synchronizer enters
+reset one edge late or asynchronously (7 of 8 reset runs each). ``starve`` and
+the four-state run read ``STATUS.BUSY`` right after a chunk's last beat, before
+it rises; they now wait for the chunk's last output beat. The sign-off
+configuration keeps twelve runs in the design file and the rest as an extra
+bench. ``signoff run signoff/semeru_ssm.toml --only
+lock,design,bench,coverage,mutants`` at commit 724c35e::
+
+    PASS  bench        16 of 16 items passed, 306 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 367 s
+    PASS  mutants      2 of 2 items passed, 957 s
+            note: all: 86.7% by the design's own bench alone, which is what binds at a release
+            note: control: 100.0% by the design's own bench alone, which is what binds at a release
+    figures: bench_chunk_cycles=21504 bench_handoff_cycles=-9 bench_array_cols=2
+
+Clock tree: a late branch
+-------------------------
+
+Synthesis gave 69,398 cells (22,283.9 um^2) against release 1.2's 67,008 and
+ECO 1's patched copy's 67,717, and scan swapped 13,892 flops. The first build's tree brought the output
+stream's port registers in 52 ps after the mean::
+
+    arrival clk      13799 pins   327.0 to  446.3 ps  mean  369.8  spread 119.3
+    arrival clk      13808 pins   379.1 to  454.3 ps  mean  401.2  spread  75.2
+
+Their branch runs through four of the builder's delay buffers ahead of the
+output stream's clock gates (``delaybuf_9_clk`` to ``delaybuf_3_clk``), and
+the leaf balancing only delays early groups. Sign-off allows the registers on
+port paths 47.2 ps from the mean, and the block's own check 60 ps of spread.
+``flow/cts.tcl`` now takes out a builder delay buffer whose every register
+arrives more than 15 ps after the 90th percentile of the leaf groups, deepest
+first, before the balancing::
+
+    late branches round 0: 2 builder delay buffers taken out
+    late branches round 1: 1 builder delay buffers taken out
+    arrival clk      13808 pins   335.9 to  414.3 ps  mean  377.3  spread  78.4
+    leaf groups balanced with 2133 delay buffers
+    arrival clk      13808 pins   379.1 to  424.3 ps  mean  400.7  spread  45.2
+
+The repair after the tree met setup (+0.3 ps) with 1,086 hold buffers, 334
+fewer than with the late branch, and global routing had no overflow and met
+setup (+0.1 ps) with 723 more.
+
+This record ends at global routing: the build's later stages had not finished
+when it was written.
