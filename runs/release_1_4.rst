@@ -96,5 +96,22 @@ The repair after the tree met setup (+0.3 ps) with 1,086 hold buffers, 334
 fewer than with the late branch, and global routing had no overflow and met
 setup (+0.1 ps) with 723 more.
 
+On the placed database, ``scripts/check_floorplan.tcl`` passed (0 failed, chains
+of 868 to 869 flops) and ``signoff run signoff/semeru_ssm.toml --early
+build/flow/global_place.odb`` gave::
+
+    PASS  placement    2 of 2 items passed, 26 s
+    PASS  exceptions   3 of 3 items passed, 302 s
+    PASS  constrained  19 of 19 items passed, 303 s
+    PASS  sdc          21 of 21 items passed, 303 s
+    figures: timed_endpoints=58838 exceptions=6 excepted_endpoints=8 max_delays_ns=0.943
+
+At FF, the clock check on the globally routed database passed: ``clk`` 212.1
+to 262.5 ps over its registers (50.4 ps of spread), ``reg_clk`` -9.5 ps from
+``clk``'s mean, SLVT 5.6% of 79,258 cells. That database is a second build of
+the stage: a check started while the stage was writing its result deleted the
+first one, and the stage built again gave the same content, since the hash of
+detailed routing's inputs did not change.
+
 This record ends at global routing: the build's later stages had not finished
 when it was written.
