@@ -113,5 +113,21 @@ the stage: a check started while the stage was writing its result deleted the
 first one, and the stage built again gave the same content, since the hash of
 detailed routing's inputs did not change.
 
-This record ends at global routing: the build's later stages had not finished
-when it was written.
+Detailed routing
+----------------
+
+The router reached zero violations in its sixth iteration, in 2 h 52 min
+(release 1.2's took 65 min, with 29,093, 4,760 and 3,721 violations after its
+first three iterations)::
+
+    [INFO DRT-0199]   Number of violations = 31746.
+    [INFO DRT-0199]   Number of violations = 5463.
+    [INFO DRT-0199]   Number of violations = 3969.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 32:49:31, elapsed time = 02:52:13, memory = 31841.80 (MB), peak = 36548.45 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+
+This record ends at detailed routing: the repair stage, finishing and sign-off
+had not finished when it was written.
