@@ -116,13 +116,15 @@ detailed routing's inputs did not change.
 Detailed routing
 ----------------
 
-The router reached zero violations in its sixth iteration, in 2 h 52 min
+The router reached zero violations in its eighth iteration, in 2 h 52 min
 (release 1.2's took 65 min, with 29,093, 4,760 and 3,721 violations after its
 first three iterations)::
 
     [INFO DRT-0199]   Number of violations = 31746.
     [INFO DRT-0199]   Number of violations = 5463.
     [INFO DRT-0199]   Number of violations = 3969.
+    [INFO DRT-0199]   Number of violations = 281.
+    [INFO DRT-0199]   Number of violations = 21.
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 1.
     [INFO DRT-0199]   Number of violations = 0.
