@@ -131,5 +131,22 @@ first three iterations)::
     [INFO DRT-0267] cpu time = 32:49:31, elapsed time = 02:52:13, memory = 31841.80 (MB), peak = 36548.45 (MB)
     [INFO ANT-0001] Found 0 pin violations.
 
-This record ends at detailed routing: the repair stage, finishing and sign-off
-had not finished when it was written.
+Repair on the routed database
+-----------------------------
+
+The repair stage read the extracted parasitics and mended setup and hold by
+Vt swaps alone, with no cell added and no wire changed::
+
+    eco_before: setup ss -4.6 ps
+    eco_before: hold ff -7.7 ps
+    eco: setup round 1, 31 of 48 cells on long paths swapped to a faster Vt
+    eco: 345 cells swapped to regular Vt
+    eco: 4 clock cells swapped, 11 cells that clock more than 64 registers left alone
+    eco: 0 clock cells swapped for spread, clk registers ss 364.7 to 414.0 ps, spread 49.4 ps; ff 209.3 to 259.7 ps, spread 50.4 ps
+    eco: setup ss 4.8 ps
+    eco: hold ss 10.6 ps
+    eco: hold tt 6.7 ps
+    eco: hold ff 4.0 ps
+    eco: 0 hold endpoints, 0 slew and 0 capacitance violations
+
+Finishing and the GDS followed (design area 25,121 um^2).
