@@ -588,6 +588,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 0
      - 
      - 
+   * - `release_1_4`_
+     - 2
+     - detailed route, repair by Vt swap, signoff --record, SIGNOFF PASS, release 1.4
+     - +4.8
+     - 0
+     - +10.0 (SS), +4.2 (FF)
+     - 
+     - 0 (router and routing check)
+     - 25,121
 
 .. _first_synthesis: first_synthesis.rst
 .. _release_1_4: release_1_4.rst

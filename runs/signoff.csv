@@ -2,20 +2,20 @@ name,figure,value
 semeru_ssm,bench_array_cols,2
 semeru_ssm,bench_chunk_cycles,21504
 semeru_ssm,bench_handoff_cycles,-9
-semeru_ssm,cell_area_um2,12039.7
+semeru_ssm,cell_area_um2,12300.8
 semeru_ssm,chunk_cycles_at_four_columns,10752
 semeru_ssm,core_area_um2,59575
 semeru_ssm,die_area_um2,61702.6
-semeru_ssm,excepted_endpoints,16
+semeru_ssm,excepted_endpoints,8
 semeru_ssm,exceptions,6
-semeru_ssm,hold_slack_ns,0.00504
+semeru_ssm,hold_slack_ns,0.004249
 semeru_ssm,max_delays_ns,0.943
 semeru_ssm,period_ns,0.943
-semeru_ssm,power_mw,88.6529
-semeru_ssm,setup_slack_ns,0.001003
-semeru_ssm,synth_cells,67008
-semeru_ssm,timed_endpoints,56358
-semeru_ssm,wire_length_um,618635
+semeru_ssm,power_mw,88.5133
+semeru_ssm,setup_slack_ns,0.004829
+semeru_ssm,synth_cells,69389
+semeru_ssm,timed_endpoints,58940
+semeru_ssm,wire_length_um,641603
 semeru_ssm_eco1,bench_array_cols,2
 semeru_ssm_eco1,bench_chunk_cycles,21504
 semeru_ssm_eco1,bench_handoff_cycles,-9
