@@ -181,5 +181,6 @@ clock check at SS, TT and FF::
     PASS SLVT 5.7% of 79258 cells, at most 25%
 
 What was not run: the release bars (``--release``), the hand-off views and
-their comparison, a second build for stage checksums, and CI on these
-commits (its function checks and the early sign-off were run by hand above).
+their comparison, and a second build for stage checksums. ``.ci/run`` on a
+clean clone of commit 6a89c65 with an empty home passed (5 passed, 0 failed,
+about 17 minutes).
