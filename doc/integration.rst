@@ -9,64 +9,33 @@ block's function, ports and registers are specified in *Semeru-SSM
 specification* and *Semeru-SSM ports and registers*. These notes give what the
 top level sees at the block's edge and what it must provide.
 
-Figures marked *release* come from the sign-off of release 1.2 (*Sign-off of
-release 1.2* in the run records, commit 28110ad, which gave SIGNOFF PASS).
-Figures marked *views* come from the hand-off views written from that run's
-database and SPEF (``make views``), and their comparison with the block
-(``make views-compare``).
+Figures marked *release* come from the sign-off of release 1.4 (*Release 1.4:
+input writes and reset edges repaired* in the run records), which gave SIGNOFF
+PASS with its figures recorded and again under the release bars. Figures
+marked *views* come from the hand-off views written from that run's database
+and SPEF (``make views``), and their comparison with the block (``make
+views-compare``).
 
 
-Release 1.3
-===========
+Changes from earlier releases
+=============================
 
-Release 1.3 adds six sticky saturation flags to ``STATUS`` as a functional ECO
-on the routed database of release 1.2 (*ECO 1: saturation flags* in the run
-records). Ports, pins, outline, supply straps and the clock trees are those of
-release 1.2, and so is the abstract LEF, which the ECO's views reproduce byte
-for byte. Its hand-off views lie under ``build/eco1/flow/views`` and are built
-by ``make eco1-views``.
+Release 1.4 is a new layout of a changed RTL, so its netlist, timing models,
+GDS and SPEF replace those of releases 1.2 and 1.3. The outline, the pins and
+the supply straps are unchanged. Integrators who hold an earlier release
+should note these differences at the ports:
 
-.. list-table:: Register changes
-   :header-rows: 1
-   :widths: 12 18 70
-
-   * - Address
-     - Register
-     - Change
-   * - 0x08
-     - ``STATUS``
-     - bits [9:4] ``SAT_SCORE``, ``SAT_KEY``, ``SAT_STATE``, ``SAT_CARRY``,
-       ``SAT_OUT``, ``SAT_UPDATE``, W1C, cleared by the core reset only; bits
-       [3:0] unchanged
-
-Software that wrote 1 to ``STATUS`` bits other than ``TAG_ERROR`` and
-``DISCARD`` to clear those two now also clears the flags that it hits, since
-bits [9:4] were read-only zeros before.
-
-.. list-table:: Scan in release 1.3
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Value
-   * - chains
-     - 16, 13,296 flops in all
-   * - length
-     - 831 flops on every chain
-   * - ``reg_clk`` flops
-     - 95, at the start of chain 0
-   * - lockup latches
-     - one, in chain 0, as in release 1.2
-
-The 36 new flops are stitched behind flops of their own clock. The six new
-``reg_clk`` flops can only join chain 0, so 25 flops of ``clk`` moved between
-chains until every chain held 831 flops. Some of the moved flops now drive scan
-links of up to 147.4 um, and the worst data slew of release 1.3 (311.5 ps at SS,
-against the limit of 320 ps) lies on such a link.
-
-Release 1.3 was signed off with ``make eco1-signoff`` on the ECO's fifth build
-(*ECO 1: saturation flags* in the run records, commit 376ce7d): setup at SS
-+2.8 ps and hold at SS, TT and FF +5.0, +6.4 and +5.3 ps in the ``func`` mode.
+- ``STATUS[9:4]`` holds six sticky saturation flags, W1C and cleared by the
+  core reset only (since release 1.3). Software that wrote 1 to bits other
+  than ``TAG_ERROR`` and ``DISCARD`` now also clears the flags that it hits.
+- Each domain enters reset at the second rising edge of its clock after its
+  reset pin falls, where earlier releases entered it asynchronously. The valid
+  and ready outputs therefore fall at a clock edge, and the clock must run
+  while the reset is asserted (*Resets*).
+- ``s_axis_tready`` may drop for a few cycles while a buffer write waits for its
+  macro, but no longer for a whole compute phase (*Semeru-SSM ports and
+  registers*, section Input stream).
+- The scan chains are 868 or 869 flops long, 13,892 flops in all (*Scan*).
 
 
 Hand-off views
@@ -107,8 +76,8 @@ and their setup and hold arcs are single values at the pin. The SDC files lose
 the comments that give the reasons for the timing exceptions.
 
 ``write_timing_model`` keeps only the latest arrival at each output, which can
-lie well after the earliest one (release 1.1: 158.0 ps at SS and 84.5 ps at FF on
-``s_axis_tready``). With one Liberty file per corner the top's hold checks
+lie well after the earliest one (80.8 ps at SS and 38.4 ps at FF on
+``s_axis_tready``, *views*). With one Liberty file per corner the top's hold checks
 beyond the block would be optimistic by that much, so the ``_min`` models carry
 each output's earliest arrival and must be read for min analysis.
 
@@ -223,10 +192,10 @@ pad layer is free.
      - VDD
      - VSS
    * - static drop inside the block
-     - 1.24% (8.7 mV)
+     - 1.19% (8.3 mV)
      - 0.89% (6.2 mV)
    * - share of the 3% left to the top's grid
-     - 1.76% (12.3 mV)
+     - 1.81% (12.7 mV)
      - 2.11% (14.8 mV)
 
 The block's drop is measured from its M9 pins held at the supply, with the
@@ -234,7 +203,7 @@ workload's activity and 4 mW in each of the nine SRAM macros, and its worst
 point on VDD is at (21, 246) um, by the north edge of the west arm,
 and on VSS at ``u_state1``. The drop of the top's grid up to those pins
 adds to it, so the top's grid may drop no more than the second row up to any of
-the block's pins. The block draws 88.7 mW at TT on the workload (*release*), of
+the block's pins. The block draws 88.5 mW at TT on the workload (*release*), of
 which 63.2 mW is counted in the macros. Both the power and the drop rest on the
 4 mW per macro and on the SRAM's typical-only view, and are estimates.
 
@@ -283,20 +252,20 @@ clock at the top.
      - 2.9 fF
      - *views*
    * - ``clk`` pin to its sinks, earliest to latest
-     - 320 to 388 ps
-     - 196 to 250 ps
+     - 309 to 379 ps
+     - 187 to 240 ps
      - *views*
    * - ``reg_clk`` pin to its sinks, earliest to latest
-     - 353 to 371 ps
-     - 218 to 229 ps
+     - 337 to 356 ps
+     - 208 to 219 ps
      - *views*
    * - mean arrival at the registers of ``clk``
-     - 362.5 ps
-     - 228.0 ps
+     - 357.3 ps
+     - 227.1 ps
      - *release*
    * - mean arrival at the registers of ``reg_clk``
-     - 376.2 ps
-     - 229.8 ps
+     - 361.4 ps
+     - 220.5 ps
      - *release*
 
 The insertion delays are the Liberty models' clock tree arcs, without on-chip
@@ -304,7 +273,7 @@ variation. The mean arrivals are sign-off's, each register taken midway between
 its early and late arrival, and the port budgets below are counted from them.
 The top's tree is balanced against these arrivals: its own registers that talk
 to the block must see the clock when the block's registers do. The mean arrival
-of ``reg_clk`` lies 13.7 ps after that of ``clk`` at SS and 1.8 ps after it at
+of ``reg_clk`` lies 4.1 ps after that of ``clk`` at SS and 6.6 ps before it at
 FF (*release*), within the 30 ps that the project's clock check allows.
 
 
@@ -422,25 +391,25 @@ pin.
      - Setup, FF
      - Hold, FF
    * - ``s_axis`` inputs
-     - 62.9
-     - 244.2
-     - -0.8
-     - 171.4
+     - 83.5
+     - 246.9
+     - 10.6
+     - 171.0
    * - ``m_axis_tready``
-     - 98.1
-     - 262.2
-     - 36.3
-     - 165.6
+     - 87.3
+     - 281.5
+     - 14.5
+     - 179.3
    * - ``s_axil`` inputs
-     - 41.9
-     - 282.7
-     - -12.3
-     - 181.3
+     - 37.0
+     - 262.4
+     - -6.8
+     - 169.3
    * - ``scan_in``
-     - -142.3
-     - 285.1
-     - -78.2
-     - 179.4
+     - -161.9
+     - 279.0
+     - -102.9
+     - 179.1
 
 .. list-table::
    :header-rows: 1
@@ -452,32 +421,32 @@ pin.
      - Latest, FF
      - Earliest, FF
    * - ``s_axis_tready``
-     - 494.9
-     - 459.9
-     - 298.8
-     - 275.4
+     - 547.8
+     - 467.0
+     - 319.1
+     - 280.7
    * - ``m_axis`` outputs
-     - 640.3
-     - 437.4
-     - 407.1
-     - 265.8
+     - 688.2
+     - 425.8
+     - 417.5
+     - 262.6
    * - ``s_axil`` outputs
-     - 570.3
-     - 459.0
-     - 331.9
-     - 274.2
+     - 569.3
+     - 443.7
+     - 328.4
+     - 265.3
    * - ``scan_out``
-     - 666.8
-     - 494.5
-     - 391.8
-     - 293.9
+     - 702.4
+     - 497.8
+     - 410.5
+     - 296.8
 
 Within its own constraints the block leaves the hold margins below at its
 ports (``make views-margins`` on the database and SPEF of the release, one
 corner a session). Every port meets hold. The smallest margins are on the scan
-inputs' first flops in ``func`` (``scan_in[7]`` at 5.7 ps at SS and
-``scan_in[6]`` at 5.1 ps at FF) and on the register bus inputs at FF
-(``s_axil_awaddr[7]`` at 8.8 ps).
+inputs' first flops (``scan_in[5]`` at 4.2 ps at FF in ``func``, ``scan_in[0]``
+at 2.8 ps at FF in ``shift``) and, among the functional inputs, on
+``s_axil_awvalid`` at 9.7 ps and ``m_axis_tready`` at 9.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -489,56 +458,56 @@ inputs' first flops in ``func`` (``scan_in[7]`` at 5.7 ps at SS and
      - ``shift`` SS
      - ``shift`` FF
    * - ``s_axis`` inputs
-     - 43.9
-     - 10.0
-     - 47.4
-     - 12.9
+     - 38.0
+     - 12.1
+     - 43.5
+     - 10.5
    * - ``m_axis_tready``
-     - 53.3
-     - 26.4
-     - 56.8
-     - 23.7
+     - 27.3
+     - 12.7
+     - 32.8
+     - 9.9
    * - ``s_axil`` inputs
-     - 25.2
-     - 8.8
-     - 25.2
-     - 8.8
+     - 36.9
+     - 9.7
+     - 36.9
+     - 9.7
    * - ``scan_in``
-     - 5.7
-     - 5.1
-     - 75.4
-     - 14.7
+     - 10.0
+     - 4.2
+     - 28.8
+     - 2.8
    * - ``s_axis_tready``
-     - 111.4
-     - 51.0
-     - 108.0
-     - 53.7
+     - 123.7
+     - 56.7
+     - 118.2
+     - 59.5
    * - ``m_axis`` outputs
-     - 88.4
-     - 40.9
-     - 238.1
-     - 116.5
+     - 82.4
+     - 38.0
+     - 236.6
+     - 122.4
    * - ``s_axil`` outputs
-     - 92.5
-     - 44.7
-     - 92.5
-     - 44.7
+     - 92.0
+     - 45.2
+     - 92.0
+     - 45.2
    * - ``scan_out``
-     - 157.6
-     - 78.1
-     - 154.2
-     - 80.8
+     - 151.1
+     - 70.8
+     - 145.5
+     - 73.6
 
-The functional input margins at FF are 9 to 26 ps, so the top's clock must not
+The functional input margins at FF are 9.7 to 12.7 ps, so the top's clock must not
 reach the registers that drive the block's inputs earlier than the block's mean
 arrival.
 
 ``make views-compare`` times the block and its Liberty models alike at each
 corner, with ideal clock edges, 0 ps external delays and 5 fF loads, and
 requires every port's setup and hold slack to agree within 5 ps. On the views
-of the release the worst differences were 0.01 ps on the inputs, 1.71 ps on
-the functional outputs (``m_axis_tvalid``) and 4.66 ps on ``scan_out[4]`` at
-FF, since the model tables the clock-to-output arc by load while the block
+of the release the worst differences were 0.01 ps on the inputs, 1.08 ps on
+the functional outputs (``m_axis_tdata[4]`` at SS) and 1.68 ps on
+``scan_out[0]`` at SS, since the model tables the clock-to-output arc by load while the block
 times the 5 fF load directly. The LEF matched the DEF on all 410 pins.
 
 
@@ -558,11 +527,11 @@ order of the tree, so that a shift step between leaves joins nearby branches.
    * - Item
      - Value
    * - chains
-     - 16, 13,260 flops in all
+     - 16, 13,892 flops in all
    * - length
-     - 829 flops (chains 0 to 11), 828 flops (chains 12 to 15)
+     - 869 flops (chains 0 to 3), 868 flops (chains 4 to 15)
    * - ``reg_clk`` flops
-     - 89, at the start of chain 0
+     - 95, at the start of chain 0
    * - lockup latches
      - one, in chain 0 where it passes from ``reg_clk`` to ``clk``
    * - shift
@@ -578,7 +547,7 @@ order of the tree, so that a shift step between leaves joins nearby branches.
 ``scan_en`` is held constant in both modes, so the block does not time its
 changes. The tester or the top must change it with both clocks stopped.
 ``make scan-shift`` flushes all 16 chains of the routed netlist in simulation,
-and it passed on the netlist of the release (957 cycles at 5 ns).
+and it passed on the netlist of the release (997 cycles at 5 ns).
 
 
 Estimates

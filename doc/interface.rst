@@ -470,7 +470,7 @@ The fields are:
   resynchronization, and cleared by writing 1.
 - ``HANDOFF_VALID``: at least one handoff has been counted since the core reset
   or ``CLEAR_STATS``. ``HANDOFF_CYCLES`` reads 0 until then.
-- Saturation flags, added in release 1.3: set when a value of their result
+- Saturation flags: set when a value of their result
   saturates, as defined in *Semeru-SSM specification*, section Saturation
   flags, and cleared by writing 1 or by the core reset. Nothing else clears
   them, neither ``CLEAR_STATS`` nor the register reset. Bits [7:4] lie in byte

@@ -238,9 +238,9 @@ unsigned multiplies (49 bits) and, for the weighted keys, as 8-bit signed by
 Saturation flags
 ~~~~~~~~~~~~~~~~
 
-Release 1.3 adds one sticky flag in ``STATUS`` for each result of the table
-above, so that the shifts chosen for a head can be checked. A value saturates
-when rne(x, s) lies outside the signed range of the result's width before it is
+``STATUS`` holds one sticky flag for each result of the table above, so that
+the shifts chosen for a head can be checked. A value saturates when rne(x, s)
+lies outside the signed range of the result's width before it is
 clamped, and any saturating value of a result sets that result's flag. For H'
 the range applies to the sum, which is clamped at 32 bits, and a sequence's
 last chunk counts too, although its state is never read. Masked scores

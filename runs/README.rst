@@ -597,6 +597,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (router and routing check)
      - 25,121
+   * - `release_1_4`_
+     - 2
+     - the same build: signoff --release at 116a154, SIGNOFF PASS (29 passed); hand-off views built and compared
+     - +4.8
+     - 0
+     - +10.0 (SS), +4.2 (FF)
+     - 
+     - 0 (routing check and deck)
+     - 25,121
 
 .. _first_synthesis: first_synthesis.rst
 .. _release_1_4: release_1_4.rst

@@ -180,7 +180,70 @@ clock check at SS, TT and FF::
     PASS reg_clk mean insertion -9.0 ps from clk's, within 30 ps
     PASS SLVT 5.7% of 79258 cells, at most 25%
 
-What was not run: the release bars (``--release``), the hand-off views and
-their comparison, and a second build for stage checksums. ``.ci/run`` on a
-clean clone of commit 6a89c65 with an empty home passed (5 passed, 0 failed,
-about 17 minutes).
+Release bars
+------------
+
+``signoff run signoff/semeru_ssm.toml --release -j 12`` ran on the same build
+folder at commit 116a154, whose stage inputs equal those of the build, in
+1 h 1 min::
+
+    PASS  bench        16 of 16 items passed, 145 s
+            note: the runs took 48 s in all; over 40 s makes gatesim and mutants slow
+    PASS  mutants      2 of 2 items passed, 510 s
+    PASS  rtl          7 of 7 items passed, 2787 s
+            note: not a full proof: 356 of 43138 compare points rest on 20000 random cycles (...)
+    PASS  drc          3 of 3 items passed, 2941 s
+            note: the deck ran on 125 of the die's 625 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 3509 s
+    PASS  routing      6 of 6 items passed, 3663 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS semeru_ssm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup is +4.8, +184.7 and +266.3 ps at SS, TT and FF, hold +10.0, +6.6 and
++4.2 ps, the port-register skew 26.5 ps at SS (limit 47.2), the clock slew
+35.5 ps at TT, the data slew 310.3 ps at SS, the IR drop 1.19% and 0.89%, and
+the power 88.5 mW at TT, the same as in the record run wherever it gave the
+figure. Coverage is 99.3% of lines and 99.6% of
+branches, and 26 of 30 mutants and 20 of 20 in control logic are caught.
+
+The four survivors are::
+
+    survivor 2 (all): rtl/ssm_weighted_key.v:364: bit 5 of 'product[22:15] & from_shift' stuck at 0
+    survivor 17 (all): rtl/ssm_weighted_key.v:391: u_combine.u_weighted_key.product_valid stuck at 1
+    survivor 26 (all): rtl/ssm_sequencer.v:329: (...).u_high_gate.reset_n stuck at 1 in '!reset_n', in the logic of u_sequencer.chunk_total
+    survivor 29 (all): rtl/ssm_operand_net.v:185: u_operand_net.key_job_tokens[2] stuck at 0
+
+At a release only the twelve runs of the design file count. The fifteen runs
+of the extra bench were run by hand against the release-bar run's mutated
+bench (``+signoff_mutant=N``), and each passes with no mutant on. ``flag_key``
+catches survivors 2, 17 and 29 (for 29, ``STATUS still 00000000, waiting for
+0020``), ``flag_quiet``, ``flag_strobe``, ``flag_meet`` and
+``flag_core_reset`` also catch 17, and ``core_reset`` catches 26. Release 1.2's sign-off caught 29 of 30.
+
+Hand-off views
+--------------
+
+``make views`` wrote the views from the build's database and SPEF, one corner
+a session, and ``make views-compare`` compared them with the block::
+
+    compare_views timing: PASS, differences: 0
+    LEF build/flow/views/semeru_ssm.lef against DEF build/flow/final.def: 410 pins, obstructions on Active, Gate, LVTN, LVTP, M1, M2, M3, M4, M5, M6, M7, RVTN, RVTP, SLVTN, SLVTP, nwell, pwell
+    compare_views layout: PASS, differences: 0
+
+The largest difference in port slack between the models and the block is
+1.68 ps (``scan_out[0]`` hold at SS), and 0.01 ps on any input. ``make
+views-margins`` and ``make views-boundary`` gave the figures of the
+integration notes, among them a worst hold margin of 2.8 ps at FF in
+``shift`` (``scan_in[0]``) and of 9.7 ps on a functional input
+(``s_axil_awvalid`` at FF).
+
+Stage checksums
+---------------
+
+``make stage-checksums`` on the build wrote ``runs/stage_checksums.txt``.
+The GDS had been streamed again by ``make views``, since its rule follows file
+dates and the checkout was new; its checksum, which leaves out the time
+stamps, equals the one taken before.
+
+A second build from an empty folder has not been compared with them yet.
+
