@@ -22,7 +22,8 @@ Changes from earlier releases
 
 Release 1.4 is a new layout of a changed RTL, so its netlist, timing models,
 GDS and SPEF replace those of releases 1.2 and 1.3. The outline, the pins and
-the supply straps are unchanged. Integrators who hold an earlier release
+the supply straps are unchanged, since neither the ports nor the floorplan and
+grid scripts changed. Integrators who hold an earlier release
 should note these differences at the ports:
 
 - ``STATUS[9:4]`` holds six sticky saturation flags, W1C and cleared by the
