@@ -606,6 +606,15 @@ an SRAM rest on its typical-only view and are estimates.
      - 
      - 0 (routing check and deck)
      - 25,121
+   * - `release_1_4`_
+     - 2
+     - second build to GDS from empty at 116a154: every stage result equal to the first build's
+     - +4.8 (flow estimate)
+     - 0
+     - +4.0 (FF, flow estimate)
+     - 0
+     - 0 (router)
+     - 25,121
 
 .. _first_synthesis: first_synthesis.rst
 .. _release_1_4: release_1_4.rst

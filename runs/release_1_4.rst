@@ -245,5 +245,33 @@ The GDS had been streamed again by ``make views``, since its rule follows file
 dates and the checkout was new; its checksum, which leaves out the time
 stamps, equals the one taken before.
 
-A second build from an empty folder has not been compared with them yet.
+Second build
+------------
+
+A clean clone of commit 116a154 was built to GDS from an empty folder (``make
+gds``, 13 threads on cores 0 to 12), beside the release-bar run for its first
+hour. ``make compare-checksums`` against ``runs/stage_checksums.txt``::
+
+    same    synth.v
+    ...
+    same    detailed_route.odb
+    same    eco.odb
+    same    final.odb
+    same    final.def
+    same    final.v
+    same    final.spef
+    same    final.gds
+    every stage result equals /work/main/runs/stage_checksums.txt
+
+The build took 5 h 19 min. Its router gave the same violation counts in every
+iteration and took 2 h 59 min (34 CPU hours), against 2 h 52 min (33 CPU hours)
+in the first build, so routing time is the router's work, not the load of the
+machine. Release 1.2's router took 65 min and 13 CPU hours; the cause of the
+difference was not traced.
+
+What was not run on release 1.4: ``make bench-wrap`` (the ``CHUNKS`` wrap, about
+five hours), and the design-rule deck on other windows than the default draw.
+
+``.ci/run`` on a clean clone of commit 6a89c65 with an empty home passed (5
+passed, 0 failed, about 17 minutes).
 
