@@ -272,6 +272,7 @@ difference was not traced.
 What was not run on release 1.4: ``make bench-wrap`` (the ``CHUNKS`` wrap, about
 five hours), and the design-rule deck on other windows than the default draw.
 
-``.ci/run`` on a clean clone of commit 6a89c65 with an empty home passed (5
-passed, 0 failed, about 17 minutes).
+``.ci/run`` on a clean clone with an empty home passed at commit 6a89c65 (5
+passed, 0 failed, about 17 minutes) and at commit 374fde3 (5 passed, 0 failed,
+about 19 minutes, flow 915 s, function checks 1090 s).
 
